@@ -1,0 +1,130 @@
+==============================
+Hambledon-DDMC design review
+==============================
+
+The plan was reviewed before design work by reviews that had no part in it and
+had only the requirements and the plan. Each worked concrete cases through the
+plan and reported faults with a failing case. A second review of the plan
+added the cases S1 to S4. The findings, their fixes and the test or run that
+covers each are listed below. A test named here is a run of the top-level
+testbench (``tb/``), and its result is in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A packet committed in integration k was applied at the first bin of
+       k+1, after the tracker had sent the window from the old prediction.
+     - serious
+     - The tracker update ending k is the single commit point, decided by lane
+       order (interface specification, section 4.3).
+     - bench run ``commit``
+   * - R2
+     - ``rst_core_n`` alone cleared the write pointer while the read side ran,
+       so the read side took old slots as new words.
+     - serious
+     - Flush handshake between the FIFO sides (specification, section 5.3).
+       No side clears a pointer that the other samples.
+     - bench runs ``dl_reset``, ``min_reset``
+   * - R3
+     - After a core reset in mid-dump the first coherent period was partial,
+       and old SRAM contents went out as a valid map.
+     - serious
+     - An integration starts only at index 0 after a core reset. Bins before
+       it are discarded, counted and reported.
+     - bench run ``core_reset``, gate simulation from random SRAM contents
+   * - R4
+     - With two register sets a bad packet could not be rejected whole, and a
+       pending packet was lost without a report.
+     - serious
+     - Start word, staging set, pending set and whole rejection with report
+       (interface specification, section 4.2).
+     - bench run ``packets``
+   * - R5
+     - Saturation is unreachable with in-range traffic (at most 5.2 x 10^8
+       after 1,000 periods).
+     - minor
+     - Kept as a guard. Its branch is excluded from coverage with this bound
+       as the reason, and its surviving mutants are listed.
+     - coverage exclusion, mutant list
+   * - R6
+     - A bin repeated within three cycles in the first period lost the first
+       copy's power.
+     - minor
+     - In the first period a bypass hit of the same integration adds to the
+       in-flight sum.
+     - bench run ``order``
+   * - R7
+     - Rows 2 and 3 abutted at their pinless edges break Metal2 spacing (0.06
+       um against 0.21 um).
+     - serious
+     - A gap of at least 5 um between rows 2 and 3.
+     - floorplan check, DRC of the first routed run
+   * - R8
+     - SRAM input hold binds at the slow corner (0.85 ns address, 1.03 ns
+       write data).
+     - minor
+     - SRAM clock pins 0.3 to 0.5 ns early at the slow corner. Up to two delay
+       cells per switching SRAM pin budgeted (2.8% of cell area).
+     - clock report after the tree, hold slack at both corners, hold-buffer
+       share
+   * - R9
+     - A 16-word crossing FIFO needs more flops than its cell estimate.
+     - minor
+     - 8 words deep. One word in four core cycles against one per ``clk_dl``
+       cycle keeps it far from full.
+     - cell count by unit at the first synthesis
+   * - R10
+     - The channel-count rule can pick 5 or 7 channels, and the floorplan only
+       fitted 6.
+     - serious
+     - Columns follow ``NUM_CHANNELS``, the seven-channel layout is stated,
+       and the count is the logic cell count of the first synthesis.
+     - synthesis run for 5, 6 and 7 channels
+   * - R11
+     - The SRAM input slew limit was quoted for one corner only.
+     - minor
+     - All three corners are stated (specification, section 7).
+     - sign-off electrical check at every corner
+   * - R12
+     - The locked planned size of 64,000 cells lets the netlist hold three
+       times the required 32,000.
+     - minor
+     - No change. The locked figure is a ceiling. The required size is met by
+       the channel-count rule and measured against 32,000.
+     - cell count in the README's target table
+   * - S1
+     - With one staging set, a tracker update between packet B's first word
+       and its commit activated B's delay with A's other values.
+     - serious
+     - A separate pending set, loaded whole at a valid commit. A new packet
+       is staged from the pending set, else from the active set.
+     - bench run ``commit``
+   * - S2
+     - A reset of one domain asynchronously cleared FIFO registers that the
+       running domain sampled, at any phase of its clock.
+     - serious
+     - The flush handshake of S2 and R2. The downlink register is cleared
+       synchronously by the read side's hold, and only the downlink reset
+       clears it asynchronously.
+     - bench runs ``dl_reset``, ``min_reset``
+   * - S3
+     - After a reset cut a packet, the formatter joined the next packet to
+       the fragment.
+     - serious
+     - Output ``dl_first`` on every header word. The packer discards the rest
+       of a cut packet, and the next status packet reports the flush.
+     - bench runs ``dl_reset``, ``core_reset``
+   * - S4
+     - The window values had no stated reference bin or bin spacing, so the
+       tracker and the replica generator could disagree.
+     - serious
+     - Row 32 and column 4 are the reference bin, and one row or column is
+       256 units (interface specification, section 5.1).
+     - bench run ``edges``

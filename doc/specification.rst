@@ -1,0 +1,317 @@
+===================================
+Hambledon-DDMC design specification
+===================================
+
+1 Design
+========
+
+Hambledon-DDMC accumulates delay-Doppler maps for the reflection channels of a
+GNSS reflectometry receiver, tracks the specular point of each channel and
+sends a compressed window of every finished map to the downlink. It is one
+flat block, ``ddmc``, in IHP SG13G2. It sits between the correlator array to
+the west and the replica generator and downlink formatter to the east.
+
+The number of channels is the top parameter ``NUM_CHANNELS``. Each channel has
+its own lane with two RM_IHPSG13_2P_512x32_c2_bm_bist macros, so six channels
+give twelve macros and about 32,000 standard cells. The core clock
+``clk_core`` runs at 115 MHz and the downlink clock ``clk_dl`` at 50 MHz,
+asynchronous to it. What is seen at the ports is specified in the interface
+specification. This document gives the implementation plan, its sizes and its
+margins.
+
+Data flows west to east. Correlator words enter on the west edge, one lane per
+channel. Each lane squares and sums I and Q, accumulates the power into its map
+in SRAM, follows the peak and noise floor, runs its tracker and compresses its
+finished map. Window updates and the 64-bit map stream leave on the east edge.
+
+2 Units
+=======
+
+Each unit is one module in one file under ``rtl/``. The units are listed
+below with the first estimate of their size at six channels. Measured counts
+are kept with the synthesis run records.
+
+=====================  ====================  ==========================================================  ============
+Unit                   Module                Function                                                    Cells (est.)
+=====================  ====================  ==========================================================  ============
+Top                    ``ddmc``              lanes, window transit and output registers, reset sync      600
+Lane                   ``ddmc_lane``         one channel, ``gen_lane[c].u_lane``                          4,400 each
+Input stage            ``ddmc_lane_input``   input register, bin and configuration split, counters       150
+Configuration          ``ddmc_lane_config``  staging, pending and active sets, packet check, commit      900
+Power                  ``ddmc_power``        I squared plus Q squared, 20 bits                           1,100
+Accumulator            ``ddmc_accumulate``   read-modify-write, bypass, saturating add, half select      500
+Peak and noise         ``ddmc_peak``         peak and its bin, noise sum, threshold product              400
+Tracker                ``ddmc_tracker``      advance by rate, detection, gain blend, window update       900
+Compressor             ``ddmc_compress``     16 by 8 window read, shared exponent, 16-bit mantissas      400
+Packer                 ``ddmc_packer``       round-robin grant, headers, 64-bit packing with padding     1,500
+Stream FIFO            ``ddmc_stream_fifo``  8 words of 66 bits, Gray pointers, flush handshake          1,100
+Downlink               ``ddmc_downlink``     valid/ready output register on ``clk_dl``                   200
+Wrappers               ``ddmc_sram``,        kit macro, clock gate ``sg13g2_slgcp_1``, two-flop
+                       ``ddmc_clock_gate``,  synchronizer, reset synchronizer with test bypass
+                       ``ddmc_sync``,
+                       ``ddmc_reset_sync``
+=====================  ====================  ==========================================================  ============
+
+The packer's grant follows the round-robin scheme of the Mupix8 readout
+reference (data multiplexer), and its packing follows the width conversion
+with padding of the same reference (data width conversion). The ping-pong
+select of the map halves follows the JPEG encoder's RLE double FIFO reference.
+No code is taken from them.
+
+3 Lane pipeline
+===============
+
+3.1 Window path
+---------------
+
+A bin word is accepted in every cycle on every lane and is never stalled. The
+lane reads the old sum from the accumulating half on port A, adds the power and
+writes the sum back on port B. The bound of 11 core cycles from the last bin at
+the west port to the window update at the east port is budgeted in the table
+below. Cycle ``n`` is the register stage clocked ``n`` edges after the bin is
+on the port.
+
+=====  ==============================================================  ===========
+Cycle  Stage                                                           Place
+=====  ==============================================================  ===========
+1      input register                                                  west region
+2      lane register, read address to port A                           lane
+3      SRAM read (macro input register), power                         lane
+4      read data captured beside the macro pins                        lane
+5      bypass select and saturating add, write data register           lane
+6      write on port B, peak compare, detection compare                lane
+7      gain times peak offset, advanced prediction selected            lane
+8      window sum                                                      lane
+9      transit register                                                east region
+10     output register                                                 east edge
+=====  ==============================================================  ===========
+
+This leaves one cycle spare. No logic stands between an SRAM output pin and
+its capture register.
+
+3.2 Bypass
+----------
+
+The macro has no collision handling, and a sum is in flight for three cycles
+between its read and its write. A read whose address, half and integration
+match a sum in flight, or a sum being written in the same cycle, takes the
+newest such sum through the bypass. Bins are therefore summed correctly where
+an index repeats within the pipeline depth. In the first coherent period of an
+integration the bin writes its power without adding, but a bypass hit of the
+same integration still adds.
+
+3.3 Saturation
+--------------
+
+The largest power is 2 x 512^2 = 2^19, so 1,000 coherent periods sum to at most
+5.2 x 10^8, below 2^29. Saturation at 2^32 - 1 is therefore unreachable with
+in-range traffic. Only a stream with no index 511 for 8,192 periods (4.2
+million cycles) saturates. The saturating add stays as a guard, and its branch
+is excluded from coverage for this reason.
+
+3.4 Detection product
+---------------------
+
+The detection compares ``peak_sum * 512`` with ``THRESHOLD * noise_sum``, a
+12-bit by 37-bit product. A full multiplier in every lane would cost more than
+the rest of the tracker, so the product is formed by a sequential shift-add of
+at most 16 cycles after bin 448 of the last period, while the remaining bins
+arrive. Each written sum that becomes the peak is compared with the product in
+the same cycle, so the detection result is ready with the last peak compare.
+
+4 Memories
+==========
+
+Each lane owns two macros, half 0 and half 1, each holding one 64 by 8 map of
+32-bit sums at address ``delay * 8 + doppler``. The accumulating half uses port
+A to read and port B to write. The finished half uses port A for the
+compressor and leaves port B idle. The BIST inputs are tied off, and ``A_DLY``
+and ``B_DLY`` are tied to 1 as the macro's datasheet requires.
+
+At the end of an integration the halves swap unless the compressor still holds
+an unsent map. In that case the lane keeps the same half, the newest map is
+dropped and reported, and no bin is lost.
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+The clocks are listed below.
+
+============  ===========  =============  ==============  ==========================================
+Clock         Port         Period (func)  Period (shift)  Registers
+============  ===========  =============  ==============  ==========================================
+``clk_core``  clk_core     8.695 ns       40 ns           lanes, packer, FIFO write side, SRAMs
+``clk_dl``    clk_dl       20 ns          40 ns           FIFO read side, downlink
+============  ===========  =============  ==============  ==========================================
+
+The two clocks are asynchronous in ``func``. In ``shift`` both come from the
+tester at 25 MHz in phase.
+
+5.2 Modes
+---------
+
+The modes are listed below.
+
+=========  ===========  =============  ================================================
+Mode       ``scan_en``  ``test_mode``  Constraints
+=========  ===========  =============  ================================================
+``func``   0            0              functional clocks, every port budget
+``shift``  1            1              both clocks at 40 ns, 16 ns outside on each port
+=========  ===========  =============  ================================================
+
+5.3 Resets
+----------
+
+``rst_core_n`` and ``rst_dl_n`` are asserted asynchronously and released
+through a two-flop reset synchronizer in their own domain. In ``test_mode`` the
+synchronizers are bypassed so that the ports control reset. The raw reset
+ports reach only these synchronizers.
+
+The stream FIFO is not cleared by a reset of the other domain. A reset of
+either side starts a flush handshake with two levels in each direction, each
+passed through a two-flop synchronizer. The write side has the states IDLE,
+FLUSH_REQ and FLUSH_DONE, and starts in FLUSH_REQ after a core reset. The read
+side has the states RUN, HOLD and HOLD_ACK, and starts in HOLD after a downlink
+reset. The request ``wr_flush`` is high in FLUSH_REQ. The read side reports
+``rd_hold`` outside RUN and ``rd_ack`` in HOLD_ACK. The transitions are listed
+below.
+
+==========  ==============================  ==========================================  ==========
+Side        From                            Condition and action                        To
+==========  ==============================  ==========================================  ==========
+write       IDLE                            ``rd_hold`` seen                            FLUSH_REQ
+write       FLUSH_REQ                       ``rd_ack`` seen, both write pointers clear  FLUSH_DONE
+write       FLUSH_DONE                      ``rd_hold`` no longer seen                  IDLE
+read        RUN                             ``wr_flush`` seen, pointers clear, word     HOLD_ACK
+                                            withdrawn
+read        HOLD                            ``wr_flush`` seen                           HOLD_ACK
+read        HOLD_ACK                        ``wr_flush`` no longer seen                 RUN
+==========  ==============================  ==========================================  ==========
+
+Each side clears its pointers only while the other side holds its pointer
+synchronizer at zero, so no synchronizer ever samples a pointer that jumps by
+more than one Gray step. Writes are accepted only in IDLE. The handshake
+completes for a reset pulse of any length, because each request stays
+asserted until it is acknowledged. After both resets end it takes three
+synchronizer crossings and two state changes, about 8 ``clk_dl`` cycles,
+against the 12 that the interface specification allows.
+
+The minimum length of each reset is two periods of its own clock. The
+synchronizer captures any pulse through its asynchronous input, and two
+periods let the lane pipelines, the flush request and the reset synchronizer's
+second stage settle before release.
+
+5.4 Clock gates and scan
+------------------------
+
+Clock gates are ``sg13g2_slgcp_1`` behind ``ddmc_clock_gate``, with their test
+enable on ``scan_en``. The configuration register sets, which load a few times
+per integration, stand behind them. Full scan uses 8 chains of balanced
+length, stitched by location after global placement, with a lockup latch
+wherever a chain passes from one clock to the other. No chain ends on a
+synchronizer's first stage. Memory BIST is not used.
+
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The outline is twice as long west to east as it is tall and is sized for 53%
+utilization, counting macros. Twelve macros of 685.49 um by 219.77 um take
+1.81 mm2. With about 0.78 mm2 of cells after the clock tree and repair, the
+core is (1.81 + 0.78) / 0.53 = 4.89 mm2, or 3,127 um by 1,563 um. The outline
+is fixed at RTL freeze from the measured cell area.
+
+6.2 Macro rows
+--------------
+
+The macros stand in four rows of ``ceil(NUM_CHANNELS / 2)`` columns. The rows
+are listed below from north to south for six channels.
+
+=====================  ============================  ===========  ==================
+Row                    Contents                      Orientation  Pins
+=====================  ============================  ===========  ==================
+1, north core edge     half 0 of lanes 0 to 2        R0           south
+north band             logic of lanes 0 to 2
+2                      half 1 of lanes 0 to 2        MX           north
+3, 5 um below row 2    half 0 of lanes 3 to 5        R0           south
+south band             logic of lanes 3 to 5
+4, south core edge     half 1 of lanes 3 to 5        MX           north
+=====================  ============================  ===========  ==================
+
+The macro's signal pins lie on its lower long edge (Metal2), and every macro
+faces them into its lane's band. Rows 2 and 3 face each other with their pinless edges.
+The macros' Metal2 obstructions reach within 0.03 um of that edge, so
+abutted rows would break Metal2 spacing, and a gap of at least 5 um is kept.
+
+With 1,563 um of core height and 4 x 219.77 + 5 = 884 um of macros, each band
+is about 339 um tall. Three columns of 685.49 um with two gaps of 50 um take
+2,157 um, which leaves about 970 um for the west and east regions together.
+The west region holds the input registers and is sized from them. The east
+region holds the transit and output registers, the packer, the stream FIFO
+and the downlink. The column gaps carry north-south routes and the clock trunk
+and are blocked to placement. Lane logic fills about 45% of its band section,
+which leaves room beside the SRAM pins for the late change's hold buffers.
+
+6.3 Pins
+--------
+
+The correlator bus enters on the west edge in the correlator's bit order, lane
+0 at the north end, with ``cor_valid[c]`` followed by ``cor_data[32c+31]`` down
+to ``cor_data[32c]`` for each lane. Window updates leave on the east edge in
+the same lane order, and the map stream leaves on the east edge south of them.
+Clocks, resets and scan use the south edge. ``clk_core`` enters below a column
+gap, and ``clk_dl`` below the east region.
+
+6.4 Power grid
+--------------
+
+The grid uses Metal1 rails, Metal5 straps and TopMetal1 stripes. The Metal5
+straps cross the macros' Metal4 supply pins. The supply pins of the block are
+the TopMetal1 stripes, and TopMetal2 is left to the chip. Signals use Metal1 to
+Metal5. Power is estimated at 100 to 150 mW, about 110 mA at 1.2 V, and the
+limit of 2% is 24 mV per rail.
+
+7 Budgets
+=========
+
+The budgets at the slow corner with 5% derate and 0.26 ns setup uncertainty
+are listed below.
+
+=========================================================  ===================================
+Path                                                       Budget
+=========================================================  ===================================
+SRAM clock to ``A_DOUT`` (6.70 ns, derated 7.04 ns)        1.40 ns for wire and setup
+west pin to input register (8.695 - 3.5 - 0.26)            4.94 ns
+output register to east pin (8.695 - 4.3 - 0.26)           4.14 ns
+downlink register to pin, pin to register (20 - 9 - 0.26)  10.74 ns
+=========================================================  ===================================
+
+The SRAM clock pins are clocked 0.3 to 0.5 ns before the lane registers at the
+slow corner. That adds setup room on the read path and hold room at the SRAM
+inputs, at the cost of setup room into the SRAMs, whose setup requirement is
+negative.
+
+Hold into the SRAMs binds at the slow corner, where the macro's Liberty asks
+0.85 ns on the address and 1.03 ns on write data (0.34 and 0.40 ns at the fast
+corner). About 650 SRAM input pins switch. With the early SRAM clock about one
+delay cell is expected on each, and up to two without it, at most 2.8% of the
+cell area against the late change's cap of 8%. The macro's Liberty limits its
+input slew to 0.595 ns (slow), 0.476 ns (typical) and 0.38 ns (fast), tighter
+than either revision's maximum transition.
+
+8 Revisions
+===========
+
+The engineering-model revision is signed off at the base targets (hold
+uncertainty 40 ps, maximum transition 1.2 ns). The flight revision is made
+from the routed base database by a timing ECO script that raises hold
+uncertainty to 60 ps and cuts maximum transition to 0.9 ns on all core nets,
+SRAM inputs included. RTL, macros, pins, power grid and the clock tree are
+frozen for it. Up to 3% of instances may be added or resized, existing cells
+move only by legalization and no farther than 5 um, and hold buffers stay
+under 8% of cell area.
