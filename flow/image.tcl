@@ -1,0 +1,27 @@
+# ----------------------------------------------------------------
+# image.tcl  Layout picture from a stage's DEF
+# ----------------------------------------------------------------
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_def $::env(IMAGE_DEF)
+
+# The supply stripes would hide the cells, and this session's copy
+# of the design is never written back.
+foreach net {VDD VSS} {
+  set supply [[ord::get_db_block] findNet $net]
+  foreach swire [$supply getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  foreach bterm [$supply getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+  }
+}
+
+save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_PNG)

@@ -1,0 +1,82 @@
+# ----------------------------------------------------------------
+# place.tcl  Global and detailed placement with scan stitching
+# ----------------------------------------------------------------
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+set layout_dir $::env(LAYOUT_DIR)
+set report_dir $layout_dir/reports
+file mkdir $report_dir
+
+# ----------------------------------------------------------------
+# Database and constraints
+# ----------------------------------------------------------------
+set library_corners {slow}
+source $flow_dir/libraries.tcl
+read_db $layout_dir/floorplan.odb
+
+source $flow_dir/read_constraints.tcl
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# ----------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# ----------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------
+source $flow_dir/scan_stitch.tcl
+
+source $flow_dir/check_constraints.tcl
+
+# ----------------------------------------------------------------
+# Legalization and repair
+# ----------------------------------------------------------------
+detailed_placement
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+improve_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------
+if {[catch {check_placement -verbose} message]} {
+  puts "PLACE FAIL: illegal placement: $message"
+  exit 1
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    puts "PLACE FAIL: supply $net is not connected: $message"
+    exit 1
+  }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![$inst isPlaced]} {
+    puts "PLACE FAIL: [$inst getName] is not placed"
+    exit 1
+  }
+}
+
+# ----------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------
+report_worst_slack -max
+report_tns
+report_design_area
+report_checks -path_delay max -group_path_count 5 -format summary > $report_dir/placed_worst_summary.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+  > $report_dir/placed_worst_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/placed_electrical.rpt
+puts [format "PLACE WNS %.3f ns, TNS %.3f ns" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+
+# ----------------------------------------------------------------
+# Database
+# ----------------------------------------------------------------
+write_db  $layout_dir/placed.odb
+write_def $layout_dir/placed.def
+write_verilog $layout_dir/placed.v

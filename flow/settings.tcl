@@ -1,0 +1,135 @@
+# ----------------------------------------------------------------
+# settings.tcl  Layout settings of the ddmc block by stage
+# ----------------------------------------------------------------
+
+# ----------------------------------------------------------------
+# Design and kit
+# ----------------------------------------------------------------
+set design_name          ddmc
+set platform_dir         $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir             $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_master          RM_IHPSG13_2P_512x32_c2_bm_bist
+set site_name            CoreSite
+set thread_count         4
+
+set tech_lef             $platform_dir/lef/sg13g2_tech.lef
+set cell_lef             $platform_dir/lef/sg13g2_stdcell.lef
+set sram_lef             $sram_dir/lef/$sram_master.lef
+set slow_libs            [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                               $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib]
+set fast_libs            [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                               $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
+
+# Asynchronous inputs bounded by set_max_delay in place of an input delay
+set max_delay_inputs     {rst_core_n rst_dl_n}
+
+# Lane macros are found by master and by this name pattern, which
+# gives the lane index and the half; the database may escape brackets.
+set sram_name_pattern    {gen_lane\\?\[([0-9]+)\\?\][./]u_lane[./]u_half([01])(?:$|[./])}
+set lane_name_pattern    {^gen_lane\\?\[([0-9]+)\\?\][./]}
+
+# ----------------------------------------------------------------
+# Floorplan: outline
+# ----------------------------------------------------------------
+# core area = (macro area + (cell area + scan growth) * (1 + cell growth)) / utilization
+set target_utilization   0.53
+set utilization_window   0.02
+# Tree and repair add 15 to 20 % of cell area on this kit in general.
+# On this block the first routed layout grew 12 % over the scan
+# netlist, and the outline is sized with that figure.
+set cell_growth          0.12
+set outline_ratio        2.0
+set core_margin_x        15.36
+set core_margin_y        7.56
+set row_height           3.78
+set site_width           0.48
+
+# ----------------------------------------------------------------
+# Floorplan: macro rows, bands and regions
+# ----------------------------------------------------------------
+set column_gap           50.0
+# Rows 2 and 3 face each other with pinless edges whose Metal2
+# obstructions reach 0.03 um from the edge, so they stay apart.
+set middle_row_gap       6.0
+set min_middle_row_gap   5.0
+set min_band_height      150.0
+set west_region_min      100.0
+set west_region_max      300.0
+set west_region_density  0.45
+set min_east_region      150.0
+set macro_halo           2.0
+set macro_pin_keepout    5.0
+
+# ----------------------------------------------------------------
+# Floorplan: tracks and pins
+# ----------------------------------------------------------------
+# Tracks on the cells' grid (0.48 across, 0.42 along the rows) in
+# place of the platform's, which miss it.
+set track_pitch_x        0.48
+set track_pitch_y        0.42
+set track_layers         {Metal1 Metal2 Metal3 Metal4 Metal5}
+set side_pin_layer       Metal3
+set south_pin_layer      Metal2
+set side_pin_pitch       1.68
+set south_pin_pitch      1.92
+
+# ----------------------------------------------------------------
+# Floorplan: power grid
+# ----------------------------------------------------------------
+set rail_width           0.44
+set block_supply_layer   TopMetal1
+set stripe_width         6.0
+set stripe_pitch         60.0
+set stripe_offset        15.0
+set sram_strap_layer     Metal5
+set sram_strap_width     2.0
+set sram_strap_pitch     20.0
+set sram_strap_offset    5.0
+
+# ----------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------
+set scan_chain_count     8
+set scan_flop_map        {sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+                          sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+                          sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+                          sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2}
+set scan_lockup_master   sg13g2_dllrq_1
+set tie_high_master      sg13g2_tiehi
+set scan_clock_order     {clk_core clk_dl}
+set scan_column_width    120.0
+
+# ----------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------
+# Lane logic is held near 45 % of its band section so that the late
+# change's hold buffers and resized drivers find room beside the pins.
+set place_density        0.45
+set place_seed           1
+
+# ----------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------
+set cts_buffer_list      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer      sg13g2_buf_16
+# The kit's fanout limit of 8 binds the clock tree too.
+set cts_cluster_size     8
+set cts_cluster_diameter 60
+# Port registers must sit within 500 ps of the mean arrival, and the
+# tree builder spends skew on timing unless it is bounded.
+set cts_max_skew         0.25
+# The macro clock pins lead the lane registers, for read-path setup
+# and hold room at the macro inputs.
+set sram_clock_lead      0.3
+# Hold into the macros needs this margin at the slow corner.
+set hold_margin          0.1
+
+# ----------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------
+set min_routing_layer    Metal2
+set max_routing_layer    Metal5
+# Metal2 carries the pin access and the macro escapes, so it keeps
+# the most room for the detailed router.
+set layer_adjustments    {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set filler_masters       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
