@@ -31,7 +31,19 @@ SYNTH_DIR    ?= $(BUILD)/ddmc/synth
 .PHONY: synth
 synth: $(SYNTH_DIR)/ddmc.v
 
-$(SYNTH_DIR)/ddmc.v: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
+# Synthesis reruns when the content of its inputs changes, not their dates
+SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
+SYNTH_STAMP  = $(SYNTH_DIR).stamp
+
+$(SYNTH_STAMP): synth_stamp_force $(SYNTH_INPUTS)
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(SYNTH_INPUTS); echo "NUM_CHANNELS=$(NUM_CHANNELS)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: synthesis"; fi
+
+.PHONY: synth_stamp_force
+synth_stamp_force:
+
+$(SYNTH_DIR)/ddmc.v: $(SYNTH_STAMP)
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl \
