@@ -90,10 +90,12 @@ Bins of a coherent period are expected in ascending index order, one apart. A
 bin whose index is not one more than that of the bin before it in the same
 period (or not 0 at the start of a period) is out of order. It is accumulated
 like any other bin and counted (section 6.3). An index may repeat within a
-period, and each copy adds to the sum. In the first period the second copy
-adds to the power written by the first. A copy adds only to a sum of its own
-integration, so the first period of an integration never adds to a sum of the
-integration before it.
+period, and each copy adds to the sum. In the first period a copy that
+arrives while the sum of an earlier copy is still in flight (within three bins
+of it) adds to that sum, and a later copy writes its own power in place of the
+sum, as every bin of the first period does. A copy adds only to a sum of its
+own integration, so the first period of an integration never adds to a sum of
+the integration before it.
 
 3.3 Peak and noise floor
 ------------------------
@@ -166,7 +168,13 @@ follows.
 5. A start word in an open packet abandons the open packet (reported as
    rejected) and opens a new one. The pending set is not touched.
 6. A word other than a start word that arrives with no packet open is dropped
-   and counted. After a core reset no packet is open.
+   and counted, whether or not its commit bit is set. After a core reset no
+   packet is open.
+
+A packet staged from the pending set keeps the pending set's written marks. A
+packet staged from the active set starts with none. A start word with its
+commit bit set commits the staged copy unchanged. Bit 29 of the status word
+is set only when a pending packet existed at the rejected commit.
 
 Writes of ``PRED_DELAY`` and ``PRED_DOPPLER`` are marked in the set that holds
 them, so that a pending packet that writes only one of them replaces only that
@@ -236,7 +244,9 @@ sending the map of the integration before. In that case the halves do not
 swap. The lane keeps accumulating into the same half, whose first period
 overwrites it, the map of the integration that just ended is dropped, and the
 status packet of that integration reports the drop. The tracker update is
-sent in either case.
+sent in either case. The swap is refused when the last mantissa of the earlier
+map has not been taken by the end of the cycle after the last bin of the
+integration is on the port.
 
 5.4 Compressed window
 ---------------------
@@ -246,7 +256,9 @@ finished half. The first row is ``s = r - 8``, limited to 0 to 48, so the
 window holds indexes ``8s`` to ``8s + 127`` in index order. The exponent is
 the bit length of ``peak_sum`` minus 16, or 0 if that is negative. Each
 mantissa is its sum shifted right by the exponent, and fits in 16 bits because
-no sum of the map exceeds the peak.
+no sum of the map exceeds the peak. Where a bin of the window was not written
+in the last period (possible only out of order) its sum may exceed the peak,
+and the mantissa keeps bits 15 to 0 of the shifted sum.
 
 6 Map stream
 ============
@@ -321,7 +333,7 @@ Bits   Status word
 =====  ======================================================
 
 Counts and bits 30 and 29 cover the words taken since the previous status
-record of the channel. Bits 26 and 25 are set in the first status packet sent
+record of the channel, up to and including the last bin of the integration. Bits 26 and 25 are set in the first status packet sent
 after a flush, whatever its channel.
 
 If a status record is still waiting when the next one of the same channel is
@@ -360,8 +372,9 @@ The minimum length of ``rst_core_n`` low is two ``clk_core`` periods.
 7.2 Downlink reset
 ------------------
 
-``rst_dl_n`` resets the downlink output register and the read side of the
-stream FIFO asynchronously, so ``dl_valid`` is low while it is asserted. The
+``rst_dl_n`` resets the downlink output register and the control state of
+the FIFO's read side asynchronously, so ``dl_valid`` is low while it is
+asserted. The FIFO pointers are cleared by the flush, not by the reset. The
 lanes, the packer and the configuration keep running. The stream is flushed
 (section 7.3), and the packet that the packer was sending, if any, is cut.
 
@@ -376,10 +389,14 @@ sampling. The side that was not reset first stops on its own clock. The read
 side drives ``dl_valid`` low at a ``clk_dl`` edge, and a word that was offered
 and not yet taken is withdrawn and not sent. The write side stops writing. Both FIFO pointers are then cleared, and both sides start again
 from an empty FIFO. The handshake completes whatever the length of the reset
-pulse, and after both resets end it takes at most 12 ``clk_dl`` cycles.
+pulse, and after both resets end it takes at most 16 ``clk_dl`` cycles.
 
-While the stream is flushed the packer writes nothing. The rest of a packet
-cut by the flush is read from its lane and discarded, and is never completed.
+While the stream is flushed the packer writes nothing and grants no packet,
+so records wait in their lanes. The rest of a packet cut by the flush is read
+from its lane and discarded, and is never completed. A packet counts as cut
+(status bit 25) when it was granted and its last word was not yet written into
+the FIFO when the flush began. Words lost inside the FIFO or the output
+register are reported by bit 26 alone.
 The next packet starts with ``dl_first``. The first status packet after the
 flush reports it (section 6.3). Words taken by the receiver before the flush
 stay valid, and no word is sent twice or out of order.

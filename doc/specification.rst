@@ -44,7 +44,7 @@ Peak and noise         ``ddmc_peak``         peak and its bin, noise sum, thresh
 Tracker                ``ddmc_tracker``      advance by rate, detection, gain blend, window update       900
 Compressor             ``ddmc_compress``     16 by 8 window read, shared exponent, 16-bit mantissas      400
 Packer                 ``ddmc_packer``       round-robin grant, headers, 64-bit packing with padding     1,500
-Stream FIFO            ``ddmc_stream_fifo``  8 words of 66 bits, Gray pointers, flush handshake          1,100
+Stream FIFO            ``ddmc_stream_fifo``  8 words of 66 bits, Gray pointers, flush handshake          2,400
 Downlink               ``ddmc_downlink``     valid/ready output register on ``clk_dl``                   200
 Wrappers               ``ddmc_sram``,        kit macro, clock gate ``sg13g2_slgcp_1``, two-flop
                        ``ddmc_clock_gate``,  synchronizer, reset synchronizer with test bypass
@@ -195,9 +195,16 @@ Each side clears its pointers only while the other side holds its pointer
 synchronizer at zero, so no synchronizer ever samples a pointer that jumps by
 more than one Gray step. Writes are accepted only in IDLE. The handshake
 completes for a reset pulse of any length, because each request stays
-asserted until it is acknowledged. After both resets end it takes three
-synchronizer crossings and two state changes, about 8 ``clk_dl`` cycles,
-against the 12 that the interface specification allows.
+asserted until it is acknowledged. The read state is held in two flops
+(``rd_hold``, ``rd_wait``) coded so that each step changes one bit, and the
+acknowledge is decoded from them, so the write side never sees a state that the
+read side did not pass through. A downlink reset that arrives while the write
+side is in FLUSH_DONE returns the write side to FLUSH_REQ, since the read side
+then waits in HOLD for a new request. After both resets end the handshake took
+at most 11 ``clk_dl`` cycles in simulation, and about 13 with a late
+resolution in every synchronizer, against the 16 that the interface
+specification allows. The FIFO pointers and storage have no reset of their
+own, and the flush clears the pointers.
 
 The minimum length of each reset is two periods of its own clock. The
 synchronizer captures any pulse through its asynchronous input, and two
