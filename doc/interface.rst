@@ -8,7 +8,7 @@ Hambledon-DDMC interface specification
 The block ``ddmc`` takes one correlator lane per reflection channel on its
 west edge and returns, for every channel, one window update per integration
 and a stream of map and status packets on its east edge. ``N`` below is the
-top parameter ``NUM_CHANNELS`` (6 in this revision). All behaviour in this
+top parameter ``NUM_CHANNELS`` (5 in this revision). All behaviour in this
 document is seen at the ports. Register stages inside the block are named only
 where a latency is specified.
 
@@ -327,7 +327,7 @@ Bits   Status word
 28     a pending set became active at this update
 27     peak detected
 26     the stream was flushed since the last status packet
-25     a packet was cut by that flush
+25     a packet was cut by a flush while the core ran
 24     an earlier status record of this channel was overwritten
 23:0   zero
 =====  ======================================================
@@ -396,7 +396,9 @@ so records wait in their lanes. The rest of a packet cut by the flush is read
 from its lane and discarded, and is never completed. A packet counts as cut
 (status bit 25) when it was granted and its last word was not yet written into
 the FIFO when the flush began. Words lost inside the FIFO or the output
-register are reported by bit 26 alone.
+register are reported by bit 26 alone. A core reset resets the packer too, so
+after it no record of a packet in progress remains, and bit 26 alone reports
+the flush. The receiver then treats any packet that it holds open as cut.
 The next packet starts with ``dl_first``. The first status packet after the
 flush reports it (section 6.3). Words taken by the receiver before the flush
 stay valid, and no word is sent twice or out of order.
