@@ -75,6 +75,26 @@ sim-gates: $(SYNTH_DIR)/ddmc.v
 	$(POPPY) sim -nospecify $(SIM_MODELS) $(SYNTH_DIR)/ddmc.v $(BENCH_FILES) --top $(BENCH_TOP) \
 	    --seed $(SIM_SEED) $(SIM_PLUSARGS) +period_ns=8.695 > $(SIM_DIR)/gates.log 2>&1; status=$$?; tail -20 $(SIM_DIR)/gates.log; exit $$status
 
+# Four-state check: no control output is unknown once reset has acted,
+# on the RTL and on the final netlist, which starts from unknown values
+XCHECK_NETLIST ?= $(LAYOUT_DIR)/final.v
+
+.PHONY: xcheck xcheck-rtl xcheck-gates
+xcheck: xcheck-rtl xcheck-gates
+
+xcheck-rtl:
+	mkdir -p $(SIM_DIR)
+	$(POPPY) sim $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) --seed 13 --threads 1 \
+	    +test=xcheck +seed=13 +period_ns=8.695 > $(SIM_DIR)/xcheck_rtl.log 2>&1; status=$$?; \
+	    tail -3 $(SIM_DIR)/xcheck_rtl.log; [ $$status -eq 0 ] && tail -1 $(SIM_DIR)/xcheck_rtl.log | grep -qx 'BENCH PASS'
+
+xcheck-gates:
+	mkdir -p $(SIM_DIR)
+	test -f $(XCHECK_NETLIST)
+	$(POPPY) sim -nospecify $(SIM_MODELS) $(XCHECK_NETLIST) $(BENCH_FILES) --top $(BENCH_TOP) --seed 13 --threads 1 \
+	    +test=xcheck +seed=13 +period_ns=8.695 > $(SIM_DIR)/xcheck_gates.log 2>&1; status=$$?; \
+	    tail -3 $(SIM_DIR)/xcheck_gates.log; [ $$status -eq 0 ] && tail -1 $(SIM_DIR)/xcheck_gates.log | grep -qx 'BENCH PASS'
+
 # ----------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------
