@@ -1408,6 +1408,15 @@ module ddmc_tb;
     drain();
     expect_event(cuts_seen >= 1, "a packet cut by the core reset");
     expect_event(status_seen >= 3 * N - 2, "status packets after the core reset");
+
+    // more bins before index 0 than the discard count holds
+    core_reset_pulse(3.0 * core_period, core_phase());
+    for (int c = 0; c < N; c++) begin
+      add_bins(c, 129, 1, 511, 600, 0, 20);
+      add_dump(c, 40, random_range(0, 511));
+    end
+    wait_lanes();
+    drain();
   endtask
 
   // ----------------------------------------------------------------
@@ -1514,7 +1523,17 @@ module ddmc_tb;
         add_bins(c, 1, 101, 101, 300, 300, 24);
         add_bins(c, 1, 100, 100, 300, 300, 24);
         add_bins(c, 1, 102, 511, 300, 300, 24);
-        add_dump(c, 19, random_range(0, 511));
+        if (k == 0) begin
+          add_dump(c, 19, random_range(0, 511));
+        end else begin
+          // A last period of 479 bins is never detected, while the waiting
+          // map of the first integration was.
+          int peak;
+          peak = random_range(0, 511);
+          add_dump(c, 18, peak);
+          add_bins(c, 1, 0, 199, peak, 300, 24);
+          add_bins(c, 1, 233, 511, peak, 300, 24);
+        end
       end
     end
     wait_lanes();
@@ -1561,6 +1580,8 @@ module ddmc_tb;
       end
     end
     for (int c = 0; c < N; c++) begin
+      add_config(c, ADDR_START, 24'h0);
+      add_config(c, ADDR_THRESHOLD, 24'd49, 1'b1);
       case (c)
         0, 1: add_dump(c, 40, 8 * 20 + 2, 7, 4, 0, PATTERN_FIXED);
         2:    add_dump(c, 40, 8 * 32 + 4, 200, 4, 0, PATTERN_FIXED);
@@ -1568,6 +1589,8 @@ module ddmc_tb;
         4:    add_dump(c, 40, 8 * 20 + 6, 200, 4, 0, PATTERN_FIXED);
         default: add_dump(c, 40, 8 * 9 + 3, 255, 4, 0, PATTERN_FIXED);
       endcase
+      // peak exactly at the odd threshold 49 on every channel, not detected
+      add_dump(c, 40, 8 * 20 + 2, 7, 4, 0, PATTERN_FIXED);
     end
     wait_lanes();
     drain();
@@ -1601,6 +1624,12 @@ module ddmc_tb;
         add_bins(c, 1, 0, 15, peak, 40, 20);
         add_bins(c, 1, 464, 511, peak, 40, 20);
       end
+      5: begin
+        // noise rows only after position 448, peak close to the noise
+        add_bins(c, 1, 32, 479, peak, 40, 20);
+        add_bins(c, 1, 0, 31, peak, 40, 20);
+        add_bins(c, 1, 480, 511, peak, 40, 20);
+      end
       default: begin
         // noise indexes repeated inside the first 448 positions
         add_bins(c, 1, 0, 31, peak, 60, 20);
@@ -1622,13 +1651,25 @@ module ddmc_tb;
       for (int k = 0; k < 2; k++) begin
         int peak;
         peak = random_range(64, 511);
+        if (k == 1) begin
+          add_config(c, ADDR_START, 24'h0);
+          add_config(c, ADDR_THRESHOLD, 24'd4095, 1'b1);
+        end
         add_dump(c, 39, peak, 300, 20);
         add_last_period(c, (c - 1 + k) % 5, peak);
       end
     end
+    // Noise rows that arrive after position 448 are left out of the noise
+    // sum, so the peak is detected even under the largest threshold.
+    for (int c = 1; c < N; c++) begin
+      int peak;
+      peak = random_range(64, 511);
+      add_dump(c, 39, peak, 40, 20);
+      add_last_period(c, 5, peak);
+    end
     wait_lanes();
     drain(40000);
-    expect_event(windows_seen == 2 + 2 * (N - 1), "the long integration and the noise cases");
+    expect_event(windows_seen == 2 + 3 * (N - 1), "the long integration and the noise cases");
   endtask
 
   // ----------------------------------------------------------------
@@ -1642,6 +1683,24 @@ module ddmc_tb;
     add_bins(c, 1, index + 2, index + 3, peak, amplitude, 20);
     add_bins(c, 1, index, index, peak, amplitude, 20);
     add_bins(c, 1, index + 4, 511, peak, amplitude, 20);
+  endtask
+
+  task automatic add_close_repeats(int c, int index, int peak, int amplitude);
+    add_bins(c, 1, 0, index, peak, amplitude, 20);
+    add_bins(c, 1, index, index, peak, amplitude, 20);
+    add_bins(c, 1, index, index, peak, amplitude, 20);
+    add_bins(c, 1, index + 1, index + 1, peak, amplitude, 20);
+    add_bins(c, 1, index, index, peak, amplitude, 20);
+    add_bins(c, 1, index + 2, index + 3, peak, amplitude, 20);
+    add_bins(c, 1, index, index, peak, amplitude, 20);
+    add_bins(c, 1, index + 4, 511, peak, amplitude, 20);
+  endtask
+
+  // Even indexes, then odd ones, which puts 511 bins out of order
+  task automatic add_interleaved_period(int c, int peak, int amplitude);
+    for (int start = 0; start < 2; start++)
+      for (int index = start; index < NUM_BINS; index += 2)
+        add_bins(c, 1, index, index, peak, amplitude, 20);
   endtask
 
   task automatic run_order();
@@ -1689,6 +1748,18 @@ module ddmc_tb;
         if (p % 10 == 3)
           add_idle(4, 300);
       end
+    end
+    // Every channel repeats the peak index three times in a row, then behind
+    // one and behind two other bins, in the first and the last period. A
+    // period between them has more out-of-order bins than the count holds.
+    for (int c = 0; c < N; c++) begin
+      int peak;
+      peak = 8 * 12 + 3;
+      add_close_repeats(c, peak, peak, 200);
+      add_dump(c, 18, peak, 200, 20);
+      add_interleaved_period(c, peak, 200);
+      add_dump(c, 19, peak, 200, 20);
+      add_close_repeats(c, peak, peak, 200);
     end
     wait_lanes();
     drain();
