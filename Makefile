@@ -11,6 +11,7 @@ JOBS    ?= 8
 include tools/tools.mk
 include tools/pnr.mk
 include flow/flow.mk
+include checks/scan.mk
 
 .PHONY: all ci bench mutants early early-synth equiv-placed signoff signoff-quick record layout
 

@@ -49,6 +49,22 @@ proc net_driver_inst {net} {
   return ""
 }
 
+# The driver of a net, followed back through buffers and inverters
+proc net_root_inst {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver [net_driver_inst $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {!([string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master])} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
 proc output_net {block inst pin} {
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
@@ -86,12 +102,19 @@ set flops [lsort -integer -index 0 $flops]
 
 # No chain may end on a synchronizer's first stage, which takes data
 # from another clock or a constant, nor on a flop that drives a port,
-# since the scan output would then share the port's net.
+# since the scan output would then share the port's net. A chain ends
+# on a flop with a working reset, so that the scan output is known
+# once reset has acted in functional mode.
 foreach entry $flops {
   set inst [lindex $entry 4]
   set chain_end_barred($inst) 0
   set output [[$inst findITerm Q] getNet]
   if {$output ne "NULL" && [llength [$output getBTerms]] > 0} {
+    set chain_end_barred($inst) 1
+    continue
+  }
+  set reset_source [net_root_inst [[$inst findITerm RESET_B] getNet]]
+  if {$reset_source eq "" || [string match sg13g2_tie* [[$reset_source getMaster] getName]]} {
     set chain_end_barred($inst) 1
     continue
   }
@@ -174,7 +197,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         $cell setLocation $x $y
         $cell setPlacementStatus PLACED
       }
-      set tie_net [odb::dbNet_create $block "scan_lockup_tie_$chain"]
+      set tie_net [odb::dbNet_create $block "scan_lockup_high_$chain"]
       [$tie findITerm L_HI] connect $tie_net
       [$latch findITerm RESET_B] connect $tie_net
       [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
