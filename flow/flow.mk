@@ -1,13 +1,14 @@
 # ----------------------------------------------------------------
-# flow.mk  Layout stages from floorplan to routing
+# flow.mk  Layout stages from floorplan to hand-off views
 # ----------------------------------------------------------------
 
-LAYOUT_DIR     ?= build/ddmc
-LAYOUT_NETLIST ?= $(LAYOUT_DIR)/synth/ddmc.v
-LAYOUT_SDC     ?= constraints/ddmc_func.sdc
-LAYOUT_LOGS     = $(LAYOUT_DIR)/logs
+LAYOUT_DIR       ?= build/ddmc
+LAYOUT_NETLIST   ?= $(LAYOUT_DIR)/synth/ddmc.v
+LAYOUT_SDC       ?= constraints/ddmc_func.sdc
+LAYOUT_SHIFT_SDC ?= constraints/ddmc_shift.sdc
+LAYOUT_LOGS       = $(LAYOUT_DIR)/logs
 
-export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC
+export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC LAYOUT_SHIFT_SDC
 
 # ----------------------------------------------------------------
 # Content stamps
@@ -27,9 +28,12 @@ PLACE_INPUTS     = flow/place.tcl flow/scan_stitch.tcl flow/libraries.tcl flow/s
 CTS_INPUTS       = flow/cts.tcl flow/libraries.tcl flow/settings.tcl flow/read_constraints.tcl \
                    $(LAYOUT_SDC) $(LAYOUT_DIR)/placed.odb
 ROUTE_INPUTS     = flow/route.tcl flow/libraries.tcl flow/settings.tcl flow/read_constraints.tcl \
-                   $(LAYOUT_SDC) $(LAYOUT_DIR)/cts.odb
+                   $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(LAYOUT_DIR)/cts.odb
+FINISH_INPUTS    = flow/finish.tcl flow/libraries.tcl flow/settings.tcl flow/read_constraints.tcl \
+                   $(LAYOUT_SDC) $(LAYOUT_DIR)/routed.odb
 
-.PHONY: floorplan place cts route placed_image floorplan_check floorplan_check_bad layout_stamps_force
+.PHONY: floorplan place cts route finish gds views placed_image floorplan_check floorplan_check_bad layout_stamps_force \
+        clock_report clock_report_bad hold_share hold_share_bad
 .DELETE_ON_ERROR:
 
 layout_stamps_force:
@@ -46,6 +50,9 @@ $(LAYOUT_DIR)/cts.stamp: layout_stamps_force $(CTS_INPUTS)
 $(LAYOUT_DIR)/route.stamp: layout_stamps_force $(ROUTE_INPUTS)
 	$(call content_stamp,$(ROUTE_INPUTS))
 
+$(LAYOUT_DIR)/finish.stamp: layout_stamps_force $(FINISH_INPUTS)
+	$(call content_stamp,$(FINISH_INPUTS))
+
 # ----------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------
@@ -61,10 +68,70 @@ $(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/cts.stamp
 $(LAYOUT_DIR)/routed.odb: $(LAYOUT_DIR)/route.stamp
 	$(call pnr_run,flow/route.tcl,$(LAYOUT_LOGS)/route.log)
 
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/finish.stamp
+	$(call pnr_run,flow/finish.tcl,$(LAYOUT_LOGS)/finish.log)
+
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb
+
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 place:     $(LAYOUT_DIR)/placed.odb
 cts:       $(LAYOUT_DIR)/cts.odb
 route:     $(LAYOUT_DIR)/routed.odb
+finish:    $(LAYOUT_DIR)/final.odb
+gds:       $(LAYOUT_DIR)/final.gds
+
+# ----------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------
+PYTHON_EXE ?= python3
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(LAYOUT_DIR)/final.def --gds $@ > $(LAYOUT_LOGS)/gds.log 2>&1 \
+	  || { tail -20 $(LAYOUT_LOGS)/gds.log; rm -f $@; exit 1; }
+	@grep '^GDS' $(LAYOUT_LOGS)/gds.log
+
+# ----------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------
+# Each timing model is written in a session with only its own corner
+# loaded, because a session with several corners gives the fast model
+# the slow clock-to-output. The models are written from a copy of the
+# functional constraints without set_driving_cell, which would count
+# the clock port's driver into every arc.
+VIEW_DIR     = $(LAYOUT_DIR)/views
+VIEW_SDC     = $(LAYOUT_DIR)/ddmc_model.sdc
+VIEW_CORNERS = slow typ fast
+VIEW_FILES   = $(VIEW_DIR)/ddmc.lef $(VIEW_DIR)/ddmc.v $(VIEW_DIR)/ddmc_func.sdc $(VIEW_DIR)/ddmc_shift.sdc \
+               $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/ddmc_$(corner).lib) \
+               $(VIEW_DIR)/ddmc_slow.spef $(VIEW_DIR)/ddmc_fast.spef
+
+views: $(VIEW_FILES)
+
+$(VIEW_DIR)/ddmc_func.sdc: constraints/ddmc_func.sdc
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(VIEW_DIR)/ddmc_shift.sdc: constraints/ddmc_shift.sdc
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(VIEW_DIR)/ddmc.v: $(LAYOUT_DIR)/final.v
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(VIEW_SDC): constraints/ddmc_func.sdc
+	@mkdir -p $(dir $@)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+	@if grep -q set_driving_cell $@; then echo "set_driving_cell is left in $@"; rm -f $@; exit 1; fi
+
+$(VIEW_DIR)/ddmc.lef $(VIEW_DIR)/ddmc_slow.spef $(VIEW_DIR)/ddmc_fast.spef &: $(LAYOUT_DIR)/final.odb flow/views.tcl
+	@mkdir -p $(dir $@) $(LAYOUT_LOGS)
+	VIEW_STEP=abstract VIEW_DIR=$(VIEW_DIR) $(call pnr_run,flow/views.tcl,$(LAYOUT_LOGS)/views_abstract.log)
+
+$(VIEW_DIR)/ddmc_%.lib: $(LAYOUT_DIR)/final.odb flow/views.tcl $(VIEW_SDC)
+	@mkdir -p $(dir $@) $(LAYOUT_LOGS)
+	VIEW_STEP=model VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(VIEW_SDC) \
+	  $(call pnr_run,flow/views.tcl,$(LAYOUT_LOGS)/views_$*.log)
 
 # ----------------------------------------------------------------
 # Picture and floorplan check
@@ -88,3 +155,38 @@ floorplan_check_bad:
 	@grep '^CHECK FAIL' $(LAYOUT_LOGS)/floorplan_check_bad.log | sed 's/:.*//' | sort > $(LAYOUT_LOGS)/floorplan_check_bad.seen
 	@sort tests/cases/floorplan_bad/expected_failures.txt | diff - $(LAYOUT_LOGS)/floorplan_check_bad.seen
 	@echo "floorplan check failed the bad case as expected"
+
+# ----------------------------------------------------------------
+# Clock and hold checks of the finished layout
+# ----------------------------------------------------------------
+CHECK_LOGS = $(LAYOUT_DIR)/checks
+
+clock_report: $(LAYOUT_DIR)/final.def
+	@mkdir -p $(CHECK_LOGS)
+	set -o pipefail; for corner in slow fast; do \
+	  CLOCK_CORNER=$$corner CLOCK_DEF=$< CLOCK_WORK=$(CHECK_LOGS) \
+	    openroad -no_splash -threads $(PNR_THREADS) -exit checks/clock_report.tcl 2>&1 \
+	    | tee $(CHECK_LOGS)/clock_report_$$corner.log | grep -v '^\[INFO\|^read\|WARNING STA-1010' || exit 1; \
+	done
+
+# A lead of at least 0.6 ns is beyond this layout, so the check must fail
+clock_report_bad: $(LAYOUT_DIR)/final.def
+	@mkdir -p $(CHECK_LOGS)
+	@if CLOCK_CORNER=slow CLOCK_DEF=$< CLOCK_WORK=$(CHECK_LOGS) CLOCK_LEAD_MIN=0.6 CLOCK_LEAD_MAX=0.8 \
+	  openroad -no_splash -threads $(PNR_THREADS) -exit checks/clock_report.tcl > $(CHECK_LOGS)/clock_report_bad.log 2>&1; then \
+	  echo "clock report passed a lead bound that the layout cannot meet"; exit 1; fi
+	@grep '^CHECK FAIL: .* macro clock pins lead' $(CHECK_LOGS)/clock_report_bad.log
+	@echo "clock report failed the bad bound as expected"
+
+hold_share: $(LAYOUT_DIR)/final.def
+	@mkdir -p $(CHECK_LOGS)
+	set -o pipefail; HOLD_DEF=$< openroad -no_splash -exit checks/hold_share.tcl 2>&1 \
+	  | tee $(CHECK_LOGS)/hold_share.log | grep -v '^\[INFO\|^read'
+
+# A cap of 0.1 % is below this layout's share, so the check must fail
+hold_share_bad: $(LAYOUT_DIR)/final.def
+	@mkdir -p $(CHECK_LOGS)
+	@if HOLD_DEF=$< HOLD_CAP_PCT=0.1 openroad -no_splash -exit checks/hold_share.tcl > $(CHECK_LOGS)/hold_share_bad.log 2>&1; then \
+	  echo "hold share check passed a cap below the layout's share"; exit 1; fi
+	@grep '^CHECK FAIL: hold buffers take' $(CHECK_LOGS)/hold_share_bad.log
+	@echo "hold share check failed the low cap as expected"
