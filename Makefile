@@ -13,14 +13,14 @@ include tools/pnr.mk
 include flow/flow.mk
 include checks/scan.mk
 
-.PHONY: all ci bench mutants early early-synth equiv-placed signoff signoff-quick record layout
+.PHONY: all ci bench mutants early-synth signoff signoff-quick record layout
 
-all: route
+all: gds views
 
 # ----------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------
-layout: route floorplan_check
+layout: gds floorplan_check
 
 # ----------------------------------------------------------------
 # Checks before layout
@@ -41,7 +41,7 @@ early-synth: synth
 # stops, the proof of the placed netlist and the early sign-off of the
 # placed design.
 ci:
-	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff-ci
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 	$(MAKE) place floorplan_check floorplan_check_bad
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/placed.v EQUIV_DIR=$(LAYOUT_DIR)/equiv-placed
 	signoff run $(CONFIG) -j $(JOBS) --early $(LAYOUT_DIR)/placed.def --out $(BUILD)/signoff-early
@@ -49,11 +49,20 @@ ci:
 # ----------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------
-signoff: route
-	signoff run $(CONFIG) -j $(JOBS)
+# The project's own checks of what the sign-off command does not
+# measure, each with the bad case that it must fail
+OWN_CHECKS = floorplan_check floorplan_check_bad scan_shift scan_shift_bad xcheck \
+             clock_report clock_report_bad hold_share hold_share_bad
 
-signoff-quick: route
+.PHONY: own-checks
+own-checks: gds
+	$(MAKE) $(OWN_CHECKS)
+
+signoff: gds views
+	status=0; signoff run $(CONFIG) -j $(JOBS) || status=1; $(MAKE) own-checks || status=1; exit $$status
+
+signoff-quick: gds
 	signoff run $(CONFIG) -j $(JOBS) --only slack,electrical --out $(BUILD)/signoff-quick
 
-record: route
-	signoff run $(CONFIG) -j $(JOBS) --record
+record: gds views
+	status=0; signoff run $(CONFIG) -j $(JOBS) --record || status=1; $(MAKE) own-checks || status=1; exit $$status
