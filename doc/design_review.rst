@@ -1,6 +1,6 @@
-==============================
+============================
 Hambledon-DDMC design review
-==============================
+============================
 
 The plan was reviewed before design work by reviews that had no part in it and
 had only the requirements and the plan. Each worked concrete cases through the

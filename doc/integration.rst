@@ -1,6 +1,6 @@
-==================================
+================================
 Hambledon-DDMC integration notes
-==================================
+================================
 
 1 Block
 =======

@@ -1,6 +1,6 @@
-=====================================
+======================================
 Hambledon-DDMC interface specification
-=====================================
+======================================
 
 1 Overview
 ==========
@@ -18,13 +18,13 @@ where a latency is specified.
 The ports are listed below by interface. Lane ``c`` of a bus occupies the bits
 shown, so ``cor_data[32c+31:32c]`` is the word of channel ``c``.
 
-======================  =====  =====  ========  =======================================
+======================  =====  =====  ========  ========================================
 Port                    Dir    Width  Clock     Function
-======================  =====  =====  ========  =======================================
-``clk_core``            in     1               core clock, 115 MHz
-``rst_core_n``          in     1               core reset, asynchronous, active low
-``clk_dl``              in     1               downlink clock, 50 MHz
-``rst_dl_n``            in     1               downlink reset, asynchronous, active low
+======================  =====  =====  ========  ========================================
+``clk_core``            in     1                core clock, 115 MHz
+``rst_core_n``          in     1                core reset, asynchronous, active low
+``clk_dl``              in     1                downlink clock, 50 MHz
+``rst_dl_n``            in     1                downlink reset, asynchronous, active low
 ``cor_valid``           in     N      clk_core  lane word valid, one bit per channel
 ``cor_data``            in     32N    clk_core  lane words
 ``win_valid``           out    N      clk_core  window update strobe, one per channel
@@ -39,7 +39,7 @@ Port                    Dir    Width  Clock     Function
 ``test_mode``           in     1      clk_core  test mode, bypasses reset synchronizers
 ``scan_in``             in     8      clk_core  scan chain inputs
 ``scan_out``            out    8      clk_core  scan chain outputs
-======================  =====  =====  ========  =======================================
+======================  =====  =====  ========  ========================================
 
 In functional operation ``scan_en`` and ``test_mode`` are held low. The scan
 outputs are driven low in the RTL and connected to the chains in layout.

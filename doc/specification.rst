@@ -12,8 +12,10 @@ flat block, ``ddmc``, in IHP SG13G2. It sits between the correlator array to
 the west and the replica generator and downlink formatter to the east.
 
 The number of channels is the top parameter ``NUM_CHANNELS``. Each channel has
-its own lane with two RM_IHPSG13_2P_512x32_c2_bm_bist macros, so six channels
-give twelve macros and about 32,000 standard cells. The core clock
+its own lane with two RM_IHPSG13_2P_512x32_c2_bm_bist macros, so five
+channels give ten macros and about 33,000 logic cells. The first synthesis set
+the count, since five channels came nearest to 32,000 logic cells (32,772,
+against 38,622 for six). The core clock
 ``clk_core`` runs at 115 MHz and the downlink clock ``clk_dl`` at 50 MHz,
 asynchronous to it. What is seen at the ports is specified in the interface
 specification. This document gives the implementation plan, its sizes and its
@@ -28,35 +30,34 @@ finished map. Window updates and the 64-bit map stream leave on the east edge.
 =======
 
 Each unit is one module in one file under ``rtl/``. The units are listed
-below with the first estimate of their size at six channels. Measured counts
-are kept with the synthesis run records.
+below with the first estimate of their size and the count of the first
+synthesis (logic cells, buffers and ties aside, per instance).
 
-=====================  ====================  ==========================================================  ============
-Unit                   Module                Function                                                    Cells (est.)
-=====================  ====================  ==========================================================  ============
-Top                    ``ddmc``              lanes, window transit and output registers, reset sync      600
-Lane                   ``ddmc_lane``         one channel, ``gen_lane[c].u_lane``                          4,400 each
-Input stage            ``ddmc_lane_input``   input register, bin and configuration split, counters       150
-Configuration          ``ddmc_lane_config``  staging, pending and active sets, packet check, commit      900
-Power                  ``ddmc_power``        I squared plus Q squared, 20 bits                           1,100
-Accumulator            ``ddmc_accumulate``   read-modify-write, bypass, saturating add, half select      500
-Peak and noise         ``ddmc_peak``         peak and its bin, noise sum, threshold product              400
-Tracker                ``ddmc_tracker``      advance by rate, detection, gain blend, window update       900
-Compressor             ``ddmc_compress``     16 by 8 window read, shared exponent, 16-bit mantissas      400
-Packer                 ``ddmc_packer``       round-robin grant, headers, 64-bit packing with padding     1,500
-Stream FIFO            ``ddmc_stream_fifo``  8 words of 66 bits, Gray pointers, flush handshake          2,400
-Downlink               ``ddmc_downlink``     valid/ready output register on ``clk_dl``                   200
-Wrappers               ``ddmc_sram``,        kit macro, clock gate ``sg13g2_slgcp_1``, two-flop
-                       ``ddmc_clock_gate``,  synchronizer, reset synchronizer with test bypass
-                       ``ddmc_sync``,
-                       ``ddmc_reset_sync``
-=====================  ====================  ==========================================================  ============
+=====================  ====================  =======================================================  ==========  ==========
+Unit                   Module                Function                                                 Estimate    Synthesis
+=====================  ====================  =======================================================  ==========  ==========
+Top                    ``ddmc``              lanes, window transit and output registers               600         494
+Lane                   ``ddmc_lane``         one channel, ``gen_lane[c].u_lane``, with units below    4,400       5,730
+Input stage            ``ddmc_lane_input``   input register, bin and configuration split, counters    150         402
+Configuration          ``ddmc_lane_config``  staging, pending and active sets, packet check           900         945
+Power                  ``ddmc_power``        I squared plus Q squared, 20 bits                        1,100       410
+Accumulator            ``ddmc_accumulate``   read-modify-write, bypass, saturating add, half select   500         668
+Peak and noise         ``ddmc_peak``         peak and its bin, noise sum, threshold product           400         1,035
+Tracker                ``ddmc_tracker``      advance by rate, detection, gain blend, window update    900         1,057
+Compressor             ``ddmc_compress``     16 by 8 window read, shared exponent, mantissas          400         763
+Packer                 ``ddmc_packer``       round-robin grant, headers, 64-bit packing, padding      1,500       1,373
+Stream FIFO            ``ddmc_stream_fifo``  8 words of 66 bits, Gray pointers, flush handshake       1,100       2,144
+Downlink               ``ddmc_downlink``     valid/ready output register on ``clk_dl``                200         204
+SRAM wrapper           ``ddmc_sram``         kit macro and its read data register                                 32
+Clock gate             ``ddmc_clock_gate``   ``sg13g2_slgcp_1`` with test enable                                  1
+Synchronizer           ``ddmc_sync``         two-flop synchronizer                                                2 to 8
+Reset synchronizer     ``ddmc_reset_sync``   two flops, test bypass                                               3
+=====================  ====================  =======================================================  ==========  ==========
 
-The packer's grant follows the round-robin scheme of the Mupix8 readout
-reference (data multiplexer), and its packing follows the width conversion
-with padding of the same reference (data width conversion). The ping-pong
-select of the map halves follows the JPEG encoder's RLE double FIFO reference.
-No code is taken from them.
+The packer's round-robin grant and its width conversion with padding are the
+schemes described in the Mupix8 readout reference (data multiplexer and data
+width conversion). The ping-pong select of the map halves is the scheme of the
+JPEG encoder's RLE double FIFO reference. No code was taken from them.
 
 3 Lane pipeline
 ===============
@@ -230,14 +231,25 @@ synchronizer's first stage. Memory BIST is not used.
 The outline is twice as long west to east as it is tall and is sized for 53%
 utilization, counting macros. Twelve macros of 685.49 um by 219.77 um take
 1.81 mm2. With about 0.78 mm2 of cells after the clock tree and repair, the
-core is (1.81 + 0.78) / 0.53 = 4.89 mm2, or 3,127 um by 1,563 um. The outline
-is fixed at RTL freeze from the measured cell area.
+core is (1.81 + 0.78) / 0.53 = 4.89 mm2, or 3,127 um by 1,563 um.
+
+The outline is fixed at RTL freeze from the measured cell area of five
+channels. The synthesized netlist has 638,146 um2 of cells. The swap of its
+7,851 flops for scan flops adds 113,959 um2, and the first routed layout grew
+12% over the scan netlist, which gives 842,358 um2 of cells. Ten macros take
+1,506,501 um2. At 53% the core is (1,506,501 + 842,358) / 0.53 = 4,436,506
+um2, which at 2:1 is 2,978.88 um by 1,489.32 um once snapped to the site and
+row grid. With the core margins of 15.36 um and 7.56 um the die is 3,009.60
+um by 1,504.44 um (4,527,763 um2). The routed layout of the first sign-off run
+came to 53.0% utilization, counting macros.
 
 6.2 Macro rows
 --------------
 
-The macros stand in four rows of ``ceil(NUM_CHANNELS / 2)`` columns. The rows
-are listed below from north to south for six channels.
+The macros stand in four rows of ``ceil(NUM_CHANNELS / 2)`` columns. Lanes 0
+to ``ceil(NUM_CHANNELS / 2) - 1`` use the north band and the rest the south
+band, column by column from west to east. The rows are listed below from north
+to south for five channels.
 
 =====================  ============================  ===========  ==================
 Row                    Contents                      Orientation  Pins
@@ -245,9 +257,9 @@ Row                    Contents                      Orientation  Pins
 1, north core edge     half 0 of lanes 0 to 2        R0           south
 north band             logic of lanes 0 to 2
 2                      half 1 of lanes 0 to 2        MX           north
-3, 5 um below row 2    half 0 of lanes 3 to 5        R0           south
-south band             logic of lanes 3 to 5
-4, south core edge     half 1 of lanes 3 to 5        MX           north
+3, 6 um below row 2    half 0 of lanes 3 and 4       R0           south
+south band             logic of lanes 3 and 4
+4, south core edge     half 1 of lanes 3 and 4       MX           north
 =====================  ============================  ===========  ==================
 
 The macro's signal pins lie on its lower long edge (Metal2), and every macro
@@ -255,9 +267,12 @@ faces them into its lane's band. Rows 2 and 3 face each other with their pinless
 The macros' Metal2 obstructions reach within 0.03 um of that edge, so
 abutted rows would break Metal2 spacing, and a gap of at least 5 um is kept.
 
-With 1,563 um of core height and 4 x 219.77 + 5 = 884 um of macros, each band
-is about 339 um tall. Three columns of 685.49 um with two gaps of 50 um take
-2,157 um, which leaves about 970 um for the west and east regions together.
+With 1,489 um of core height, four rows of 219.77 um and a middle gap of 6 um,
+each band is about 302 um tall. Three columns of 685.49 um with two gaps of
+50 um take 2,157 um, which leaves about 822 um for the west region (100 um)
+and the east region (723 um). With five channels the south band holds lanes 3
+and 4 in the first two columns, and the east region extends over the third
+column's south part.
 The west region holds the input registers and is sized from them. The east
 region holds the transit and output registers, the packer, the stream FIFO
 and the downlink. The column gaps carry north-south routes and the clock trunk

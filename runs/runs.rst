@@ -1,0 +1,20 @@
+===================
+Hambledon-DDMC runs
+===================
+
+Every run that decided something is listed below with the stage it reached.
+Slacks are at the slow corner and hold at the fast corner, from the layout
+tool's report or, where the stage is sign-off, from the sign-off command.
+Each run has a record of its own in this folder.
+
+=====  ==================================  =========  ========  ========  ========  ========  ===  ==============
+Run    What                                Stage      WNS (ns)  TNS (ns)  Hold      Overflow  DRC  Cells (um2)
+=====  ==================================  =========  ========  ========  ========  ========  ===  ==============
+r01    channel count, 5 to 7 lanes         synthesis  +0.04     n/a       n/a       n/a       n/a  638,146
+r02    five-channel netlist, placement     placement  +1.084    0         n/a       n/a       n/a  811,023
+r03    first route and whole sign-off      sign-off   +1.420    0         +0.005    0         0    844,462
+=====  ==================================  =========  ========  ========  ========  ========  ===  ==============
+
+The synthesis slack of r01 is the synthesis tool's own layout estimate for
+five channels. Cell areas leave out macros, fill and taps. The placed area of
+r02 is the layout report's design area less the macros.
