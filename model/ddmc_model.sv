@@ -15,6 +15,7 @@ package ddmc_model_pkg;
   localparam int STATUS_WORDS      = 2;
   localparam int WINDOW_LATENCY    = 10;
   localparam int NOISE_POSITIONS   = 448;
+  localparam longint unsigned NOISE_MAX = 64'h0000_001F_FFFF_FFFF;
   localparam int DETECT_MIN_BINS   = 480;
 
   localparam logic [5:0] ADDR_START        = 6'h00;
@@ -297,23 +298,23 @@ package ddmc_model_pkg;
       endcase
     endfunction
 
-    // Loading the staging set from the active set clears the marks,
-    // because the active set's predictions were applied at its update.
-    // Loading it from the pending set keeps the pending marks, so that a
-    // packet which replaces a pending one keeps its prediction.
+    // A packet's marks are those of its own register words. At a good
+    // commit the marks of a packet that is still pending are added, so a
+    // packet that replaces a pending one keeps its prediction, and one
+    // staged from a set that has since become active does not apply that
+    // set's prediction again (interface 4.2).
     function void take_config(bit commit, logic [5:0] address, logic [23:0] value);
       if (address == ADDR_START) begin
         if (packet_open)
           rejected = 1'b1;
         packet_open = 1'b1;
         packet_bad  = 1'b0;
-        if (pending_flag) begin
+        if (pending_flag)
           staging = pending;
-        end else begin
-          staging                = active;
-          staging.delay_marked   = 1'b0;
-          staging.doppler_marked = 1'b0;
-        end
+        else
+          staging = active;
+        staging.delay_marked   = 1'b0;
+        staging.doppler_marked = 1'b0;
       end else if (!packet_open) begin
         dropped_words++;
         return;
@@ -342,6 +343,8 @@ package ddmc_model_pkg;
 
       if (commit) begin
         if (!packet_bad) begin
+          staging.delay_marked   = staging.delay_marked   | (pending_flag & pending.delay_marked);
+          staging.doppler_marked = staging.doppler_marked | (pending_flag & pending.doppler_marked);
           pending      = staging;
           pending_flag = 1'b1;
         end else begin
@@ -407,6 +410,8 @@ package ddmc_model_pkg;
       // the period, counted by position.
       if (period_bins < NOISE_POSITIONS && index < 32) begin
         period_noise_sum = period_noise_sum + value;
+        if (period_noise_sum > NOISE_MAX)
+          period_noise_sum = NOISE_MAX;
         if (!value_known)
           period_noise_known = 1'b0;
       end

@@ -156,10 +156,10 @@ module ddmc_lane_config (
       if (pending_flag) begin
         staging_next = pending;
       end else begin
-        staging_next                 = active;
-        staging_next.delay_written   = 1'b0;
-        staging_next.doppler_written = 1'b0;
+        staging_next = active;
       end
+      staging_next.delay_written   = 1'b0;
+      staging_next.doppler_written = 1'b0;
     end else if (register_write) begin
       case (config_address[2:0])
         ADDRESS_PRED_DELAY: begin
@@ -178,6 +178,17 @@ module ddmc_lane_config (
         default:              staging_next              = staging;
       endcase
     end
+  end
+
+  // A packet that replaces a still pending one keeps that one's
+  // predictions. Marks copied into the staging set at its start would
+  // apply an old prediction again once the pending set has become active.
+  register_set_t pending_next;
+
+  always_comb begin
+    pending_next                 = staging_next;
+    pending_next.delay_written   = staging_next.delay_written | (pending_flag & pending.delay_written);
+    pending_next.doppler_written = staging_next.doppler_written | (pending_flag & pending.doppler_written);
   end
 
   // Clock gates of the register sets
@@ -221,7 +232,7 @@ module ddmc_lane_config (
     if (!rst_n) begin
       pending <= RESET_SET;
     end else begin
-      pending <= staging_next;
+      pending <= pending_next;
     end
   end
 

@@ -75,7 +75,12 @@ module ddmc_peak (
   end
 
   // Noise sum over delay rows 0 to 3
+  // The sum saturates, since repeated noise bins near saturation can
+  // exceed 37 bits on an out-of-order stream.
   logic [36:0] noise_sum;
+  logic [37:0] noise_total;
+
+  assign noise_total = {1'b0, noise_sum} + {6'd0, sum};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -83,7 +88,7 @@ module ddmc_peak (
     end else if (start_5) begin
       noise_sum <= noise_5 ? {5'd0, sum} : 37'd0;
     end else if (noise_5) begin
-      noise_sum <= noise_sum + {5'd0, sum};
+      noise_sum <= noise_total[37] ? {37{1'b1}} : noise_total[36:0];
     end
   end
 

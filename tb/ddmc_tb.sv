@@ -1237,6 +1237,23 @@ module ddmc_tb;
     end
   endtask
 
+  // Packet A (prediction and rate) is pending at the last bin. Packet B
+  // starts before it and commits only a gain after it, so B must not
+  // apply A's prediction again at the next update.
+  task automatic add_marks_integration(int c, int peak);
+    add_first_period(c, 0, peak);
+    add_dump(c, 38, peak, 250, 20, 0);
+    add_bins(c, 1, 0, 199, peak, 250, 20, 0);
+    add_config(c, ADDR_START, 24'h0);
+    add_config(c, ADDR_PRED_DELAY, 24'(random_word()));
+    add_config(c, ADDR_DELAY_RATE, 24'(random_range(100, 900)), 1'b1);
+    add_bins(c, 1, 200, 300, peak, 250, 20, 0);
+    add_config(c, ADDR_START, 24'h0);
+    add_config(c, ADDR_GAIN, 24'(random_range(0, 256)));
+    add_bins(c, 1, 301, 511, peak, 250, 20, 0);
+    commit_offset[c] = 1 + c;
+  endtask
+
   task automatic run_commit();
     int offsets [12];
     ready_mode = READY_HIGH;
@@ -1253,6 +1270,8 @@ module ddmc_tb;
           add_commit_integration(c, 0, 0, peak, 1'b1);
       end
     end
+    for (int c = 0; c < N; c++)
+      add_marks_integration(c, random_range(40, 470));
     for (int c = 0; c < N; c++) begin
       add_first_period(c, 0, 100);
       add_dump(c, 39, 100, 250, 20);
@@ -1761,6 +1780,12 @@ module ddmc_tb;
       add_dump(c, 19, peak, 200, 20);
       add_close_repeats(c, peak, peak, 200);
     end
+    // Index 0 at full power 8,200 times in one first period, which reaches
+    // saturation through the bypass, then the rest of the period
+    for (int r = 0; r < 8200; r++)
+      add_word(0, bin_word(0, -512, -512));
+    add_bins(0, 1, 1, 511, 8 * 12 + 3, 200, 20);
+    add_dump(0, 39, 8 * 12 + 3, 200, 20);
     wait_lanes();
     drain();
   endtask
