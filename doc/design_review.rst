@@ -5,8 +5,11 @@ Hambledon-DDMC design review
 The plan was reviewed before design work by reviews that had no part in it and
 had only the requirements and the plan. Each worked concrete cases through the
 plan and reported faults with a failing case. A second review of the plan
-added the cases S1 to S4. The findings, their fixes and the test or run that
-covers each are listed below. A test named here is a run of the top-level
+added the cases S1 to S4. The changes that the design made to the plan (the
+flush handshake, ``dl_first``, five channels, the noise and detection rules
+and the three configuration sets) had a review of their own in the same way,
+which found C1 to C9. The findings, their fixes and the test or run that covers
+each are listed below. A test named here is a run of the top-level
 testbench (``tb/``), and its result is in the run records.
 
 .. list-table::
@@ -128,3 +131,48 @@ testbench (``tb/``), and its result is in the run records.
      - Row 32 and column 4 are the reference bin, and one row or column is
        256 units (interface specification, section 5.1).
      - bench run ``edges``
+   * - C1
+     - Packet A (prediction and rate) pending, packet B staged from it before the last bin, B commits a gain only. At the next update B's inherited mark applied A's prediction again, so the window fell one rate step behind for good.
+     - serious
+     - A packet's marks are its own words' marks. At a good commit the marks of a still pending packet are added. The RTL, the model and the interface specification changed.
+     - bench run ``commit`` (fails on the earlier RTL)
+   * - C2
+     - An index repeated near saturation in rows 0 to 3 makes the 37-bit noise sum wrap, and a false peak is detected.
+     - minor
+     - The noise sum saturates at 2^37 - 1.
+     - reasoning; the stream needs over 2^37 of noise, beyond the bench's time
+   * - C3
+     - Saturation is reachable: 8,192 copies of one index in a period add through the bypass. The plan's reason for a coverage exclusion was false.
+     - minor
+     - No exclusion is used. The specification states the case.
+     - bench run ``order`` (8,200 copies of index 0)
+   * - C4
+     - A downlink reset from RUN sets both read-state flops at once, so the claim of one bit per step was false.
+     - minor
+     - The specification states the exception and why it is harmless.
+     - bench runs ``dl_reset``, ``min_reset``
+   * - C5
+     - The specification said that a core reset clears every write-side register and left the pointer clear out of one table row, while the pointers have no reset.
+     - minor
+     - Wording corrected in both specifications.
+     - none needed
+   * - C6
+     - The outline paragraph kept the six-channel figures, and the core area was given snapped as if computed.
+     - minor
+     - Figures corrected.
+     - none needed
+   * - C7
+     - The specification said the column gaps are blocked and lanes fill 45% of their band section, while the bands are open and lanes spread.
+     - minor
+     - The specification states the measured fill and that only the gaps beside macros are blocked.
+     - floorplan check
+   * - C8
+     - A status packet cut by a flush is not sent again, so the map of that integration follows with no status before it.
+     - minor
+     - Stated as the one exception to the status-first order.
+     - not directed: the bench does not judge the order across a flush
+   * - C9
+     - A core reset released within the synchronizer's recovery window takes the first word at the fourth edge, not the third.
+     - minor
+     - Stated in the interface specification.
+     - not tested: the bench releases resets away from the clock edge

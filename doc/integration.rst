@@ -14,13 +14,14 @@ edge, and clocks, resets and test on the south edge.
 2 Views
 =======
 
-``make views`` writes the hand-off views into ``build/ddmc/views/``. They are
-listed below.
+``make views`` writes the hand-off views into ``build/ddmc/views/``, and
+``make gds`` writes the layout to ``build/ddmc/final.gds``. They are listed
+below.
 
 ====================  ==========================================================
 File                  Contents
 ====================  ==========================================================
-``ddmc.gds``          layout, cells and macros merged
+``final.gds``         layout, cells and macros merged (``build/ddmc/``)
 ``ddmc.lef``          abstract with pins, obstructions and supply pins
 ``ddmc_slow.lib``     timing model at 1.08 V, 125 C
 ``ddmc_typ.lib``      timing model at 1.20 V, 25 C
@@ -28,12 +29,14 @@ File                  Contents
 ``ddmc.v``            final netlist
 ``ddmc_slow.spef``    parasitics, maximum RC
 ``ddmc_fast.spef``    parasitics, minimum RC
-``ddmc_func.sdc``     functional constraints
+``ddmc_func.sdc``     functional constraints (they source the sign-off's helper)
 ``ddmc_shift.sdc``    scan shift constraints
 ====================  ==========================================================
 
 Each timing model is written in a session with one corner loaded, from the
-constraints without the port driving cells.
+constraints without the port driving cells. The platform has one set of
+extraction rules, so both SPEF files hold the same extraction, and the corners
+differ by the scaling that the timer applies.
 
 3 Supplies
 ==========

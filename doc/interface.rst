@@ -106,8 +106,8 @@ peak. The peak bin is the index of that sum, and the peak row and peak column
 are its delay row and Doppler column.
 
 The noise sum is the total of the sums written for the first 448 bins of that
-period whose index is below 32 (delay rows 0 to 3). It is 37 bits wide, and
-where an index repeats each written sum counts. In a period in ascending order
+period whose index is below 32 (delay rows 0 to 3). It is 37 bits wide and
+saturates at 2^37 - 1, and where an index repeats each written sum counts. In a period in ascending order
 these are exactly the 32 bins of rows 0 to 3. The threshold product is formed
 while the rest of the period arrives, so a period of fewer than 480 bins has
 no noise floor, and its peak is not detected.
@@ -171,8 +171,11 @@ follows.
    and counted, whether or not its commit bit is set. After a core reset no
    packet is open.
 
-A packet staged from the pending set keeps the pending set's written marks. A
-packet staged from the active set starts with none. A start word with its
+A packet's written marks are those of its own register words, whichever set
+it was staged from. At a good commit the marks of a packet that is still
+pending are added to them, so a packet that replaces a pending one keeps that
+one's predictions. A pending set that has already become active leaves no
+marks behind, so its predictions are never applied twice. A start word with its
 commit bit set commits the staged copy unchanged. Bit 29 of the status word
 is set only when a pending packet existed at the rejected commit.
 
@@ -350,7 +353,10 @@ end of each packet it grants the next packet to the first channel after the
 last granted one, in ascending order with wrap, that has a packet waiting. A
 granted channel sends its status packet if one is waiting, else its map
 packet. A map packet can wait while its status packet is sent, so a channel's
-status packet of integration ``k`` always precedes its map packet of ``k``.
+status packet of integration ``k`` precedes its map packet of ``k``. The one
+exception is a status packet cut by a flush. Its record was taken at the grant
+and is not sent again, so the map packet of ``k`` then follows with no status
+packet of ``k`` before it.
 
 7 Resets
 ========
@@ -358,12 +364,15 @@ status packet of integration ``k`` always precedes its map packet of ``k``.
 7.1 Core reset
 --------------
 
-``rst_core_n`` resets every register of the lanes, the packer and the write
-side of the stream FIFO asynchronously. Its release is synchronized to
+``rst_core_n`` resets every register of the lanes and the packer and the
+control state of the FIFO's write side asynchronously. The FIFO pointers and
+storage have no reset and are cleared by the flush. Its release is synchronized to
 ``clk_core`` and takes effect three edges after the port rises. While the core
 is in reset and in those cycles, lane words are ignored, ``win_valid`` is low
 and no configuration is taken. The first word taken is the one sampled at the
-third rising edge of ``clk_core`` after ``rst_core_n`` rises. The SRAM contents
+third rising edge of ``clk_core`` after ``rst_core_n`` rises, or at the fourth
+where the rise falls within the synchronizer's recovery window before the
+first edge. The SRAM contents
 are not reset. The configuration registers and windows take their reset
 values. The stream is flushed (section 7.3).
 

@@ -106,9 +106,10 @@ same integration still adds.
 
 The largest power is 2 x 512^2 = 2^19, so 1,000 coherent periods sum to at most
 5.2 x 10^8, below 2^29. Saturation at 2^32 - 1 is therefore unreachable with
-in-range traffic. Only a stream with no index 511 for 8,192 periods (4.2
-million cycles) saturates. The saturating add stays as a guard, and its branch
-is excluded from coverage for this reason.
+in-order traffic. A stream that repeats one index 8,192 times within a period
+reaches it, since each copy adds through the bypass, in about 71 us. The
+testbench sends such a stream, so the saturating add is covered and needs no
+exclusion. The noise sum saturates at 2^37 - 1 for the same reason.
 
 3.4 Detection product
 ---------------------
@@ -188,7 +189,7 @@ write       FLUSH_REQ                       ``rd_ack`` seen, both write pointers
 write       FLUSH_DONE                      ``rd_hold`` no longer seen                  IDLE
 read        RUN                             ``wr_flush`` seen, pointers clear, word     HOLD_ACK
                                             withdrawn
-read        HOLD                            ``wr_flush`` seen                           HOLD_ACK
+read        HOLD                            ``wr_flush`` seen, pointers clear           HOLD_ACK
 read        HOLD_ACK                        ``wr_flush`` no longer seen                 RUN
 ==========  ==============================  ==========================================  ==========
 
@@ -198,8 +199,12 @@ more than one Gray step. Writes are accepted only in IDLE. The handshake
 completes for a reset pulse of any length, because each request stays
 asserted until it is acknowledged. The read state is held in two flops
 (``rd_hold``, ``rd_wait``) coded so that each step changes one bit, and the
-acknowledge is decoded from them, so the write side never sees a state that the
-read side did not pass through. A downlink reset that arrives while the write
+acknowledge is decoded from them. Each handshake step changes one bit, so the
+write side never decodes a state that the read side did not pass through.
+The one exception is a downlink reset taken from RUN, which sets both flops at
+once. The write side may then see an acknowledge for a moment and clear its
+pointers early. This is harmless, because the read side is in reset and moves
+no data, and the request is raised again once it leaves reset. A downlink reset that arrives while the write
 side is in FLUSH_DONE returns the write side to FLUSH_REQ, since the read side
 then waits in HOLD for a new request. After both resets end the handshake took
 at most 11 ``clk_dl`` cycles in simulation, and about 13 with a late
@@ -229,17 +234,17 @@ synchronizer's first stage. Memory BIST is not used.
 -----------
 
 The outline is twice as long west to east as it is tall and is sized for 53%
-utilization, counting macros. Twelve macros of 685.49 um by 219.77 um take
-1.81 mm2. With about 0.78 mm2 of cells after the clock tree and repair, the
-core is (1.81 + 0.78) / 0.53 = 4.89 mm2, or 3,127 um by 1,563 um.
+utilization, counting macros. The plan's estimate for six channels was twelve
+macros of 685.49 um by 219.77 um (1.81 mm2) and about 0.78 mm2 of cells, a
+core of 4.89 mm2. Five channels give the figures below.
 
 The outline is fixed at RTL freeze from the measured cell area of five
 channels. The synthesized netlist has 638,146 um2 of cells. The swap of its
 7,851 flops for scan flops adds 113,959 um2, and the first routed layout grew
 12% over the scan netlist, which gives 842,358 um2 of cells. Ten macros take
-1,506,501 um2. At 53% the core is (1,506,501 + 842,358) / 0.53 = 4,436,506
-um2, which at 2:1 is 2,978.88 um by 1,489.32 um once snapped to the site and
-row grid. With the core margins of 15.36 um and 7.56 um the die is 3,009.60
+1,506,501 um2. At 53% the core is (1,506,501 + 842,358) / 0.53 = 4,431,810
+um2. At 2:1, snapped up to the site and row grid, it is 2,978.88 um by
+1,489.32 um (4,436,506 um2). With the core margins of 15.36 um and 7.56 um the die is 3,009.60
 um by 1,504.44 um (4,527,763 um2). The routed layout of the first sign-off run
 came to 53.0% utilization, counting macros.
 
@@ -275,9 +280,13 @@ and 4 in the first two columns, and the east region extends over the third
 column's south part.
 The west region holds the input registers and is sized from them. The east
 region holds the transit and output registers, the packer, the stream FIFO
-and the downlink. The column gaps carry north-south routes and the clock trunk
-and are blocked to placement. Lane logic fills about 45% of its band section,
-which leaves room beside the SRAM pins for the late change's hold buffers.
+and the downlink. The column gaps beside the macros carry north-south routes
+and the clock trunk and are blocked to placement. Within the bands the gaps
+stay open, since the bands run unbroken from west to east. The lanes are not
+fenced. On the placement of run r02 the placer kept 28 to 47% of each lane's
+cell area in its own band section, and the band sections were 21 to 37% full, which leaves room beside
+the SRAM pins for the late change's hold buffers. The plan's figure of 45%
+per lane section was an estimate.
 
 6.3 Pins
 --------
