@@ -85,7 +85,11 @@ gds:       $(LAYOUT_DIR)/final.gds
 # ----------------------------------------------------------------
 PYTHON_EXE ?= python3
 
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py
+# The finish stage writes the DEF and the netlist with its database, so
+# what reads them depends on the database, which has the rule.
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb ;
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $(LAYOUT_DIR)/final.def --gds $@ > $(LAYOUT_LOGS)/gds.log 2>&1 \
 	  || { tail -20 $(LAYOUT_LOGS)/gds.log; rm -f $@; exit 1; }
 	@grep '^GDS' $(LAYOUT_LOGS)/gds.log
