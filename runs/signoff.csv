@@ -1,0 +1,18 @@
+name,figure,value
+ddmc,bench_bins_lost,0
+ddmc,bench_bins_per_cycle,1
+ddmc,bench_cycles,62192
+ddmc,bench_window_latency_cycles,10
+ddmc,cell_area_um2,858061
+ddmc,core_area_um2,4.43651e+06
+ddmc,die_area_um2,4.52776e+06
+ddmc,excepted_endpoints,170
+ddmc,exceptions,10
+ddmc,hold_slack_ns,0.058084
+ddmc,max_delays_ns,8.695
+ddmc,period_ns,8.695
+ddmc,power_mw,72.671
+ddmc,setup_slack_ns,1.25805
+ddmc,synth_cells,35397
+ddmc,timed_endpoints,47768
+ddmc,wire_length_um,3.10921e+06
