@@ -12,6 +12,7 @@ include tools/tools.mk
 include tools/pnr.mk
 include flow/flow.mk
 include checks/scan.mk
+include eco/eco.mk
 
 .PHONY: all ci bench mutants early-synth signoff signoff-quick record layout
 

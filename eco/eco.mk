@@ -1,0 +1,47 @@
+# ----------------------------------------------------------------
+# eco.mk  Late change ECO on the routed base layout
+# ----------------------------------------------------------------
+
+ECO_DIR     ?= build/ddmc-eco
+ECO_LOGS     = $(ECO_DIR)/logs
+ECO_CONFIG   = signoff/ddmc_eco.toml
+ECO_INPUTS   = eco/eco.tcl flow/libraries.tcl flow/settings.tcl flow/read_constraints.tcl \
+               $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(LAYOUT_DIR)/final.odb
+
+.PHONY: eco eco-gds eco-report eco-signoff eco-signoff-quick
+
+# ----------------------------------------------------------------
+# ECO database
+# ----------------------------------------------------------------
+$(ECO_DIR)/eco.stamp: layout_stamps_force $(ECO_INPUTS)
+	@mkdir -p $(ECO_LOGS)
+	$(call content_stamp,$(ECO_INPUTS))
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/eco.stamp
+	ECO_DIR=$(ECO_DIR) $(call pnr_run,eco/eco.tcl,$(ECO_LOGS)/eco.log)
+
+$(ECO_DIR)/final.def $(ECO_DIR)/final.v: $(ECO_DIR)/final.odb ;
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(ECO_DIR)/final.def --gds $@ > $(ECO_LOGS)/gds.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/gds.log; rm -f $@; exit 1; }
+	@grep '^GDS' $(ECO_LOGS)/gds.log
+
+eco:     $(ECO_DIR)/final.odb
+eco-gds: $(ECO_DIR)/final.gds
+
+# ----------------------------------------------------------------
+# Report and sign-off
+# ----------------------------------------------------------------
+# The change counts come from the ECO run, and the hold buffer share
+# from the same check as the base layout's.
+eco-report: $(ECO_DIR)/final.def
+	@cat $(ECO_DIR)/reports/eco_changes.rpt
+	set -o pipefail; HOLD_DEF=$(ECO_DIR)/final.def openroad -no_splash -exit checks/hold_share.tcl 2>&1 \
+	  | tee $(ECO_LOGS)/hold_share.log | grep -v '^\[INFO\|^read'
+
+eco-signoff-quick: $(ECO_DIR)/final.gds
+	signoff run $(ECO_CONFIG) -j $(JOBS) --only slack,electrical,frozen --out $(BUILD)/signoff-eco-quick
+
+eco-signoff: $(ECO_DIR)/final.gds
+	status=0; signoff run $(ECO_CONFIG) -j $(JOBS) || status=1; $(MAKE) eco-report || status=1; exit $$status

@@ -1,0 +1,358 @@
+# ----------------------------------------------------------------
+# eco.tcl  Late change as a timing ECO on the routed layout
+# ----------------------------------------------------------------
+
+set eco_dir  [file dirname [file normalize [info script]]]
+set flow_dir [file normalize $eco_dir/../flow]
+source $flow_dir/settings.tcl
+set base_dir   $::env(LAYOUT_DIR)
+set layout_dir $::env(ECO_DIR)
+set report_dir $layout_dir/reports
+file mkdir $report_dir
+
+proc eco_fail {message} {
+  puts "ECO FAIL: $message"
+  exit 1
+}
+
+# ----------------------------------------------------------------
+# Late change targets and caps
+# ----------------------------------------------------------------
+# The constraints take both values from the environment.
+set ::env(HOLD_UNCERTAINTY_NS) 0.06
+set ::env(MAX_TRANSITION_NS)   0.9
+set change_cap_pct             3.0
+set move_cap_um                5.0
+# Repair times this session's extraction, which reads the nominal
+# rules. The margins cover the sign-off's corner wires, whose slow
+# corner runs about a tenth over nominal on long nets.
+set eco_hold_margin            0.05
+set eco_slew_margin            20
+
+# ----------------------------------------------------------------
+# Database and constraints
+# ----------------------------------------------------------------
+set library_corners {slow fast}
+source $flow_dir/libraries.tcl
+read_db $base_dir/final.odb
+set ::clock_tree_built 1
+source $flow_dir/read_constraints.tcl
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Shift mode has its own hold paths between the two clocks, so both
+# modes are loaded for the repair.
+proc read_mode {mode sdc} {
+  sta::redirect_string_begin
+  read_sdc -mode $mode $sdc
+  set messages [sta::redirect_string_end]
+  puts -nonewline $messages
+  # Notes on modes and scenes being set up are expected here: the first
+  # named mode takes over the unnamed one and its two corners.
+  regsub -all -line {^\[WARNING STA-(3451|3373|1556)\].*$} $messages {} messages
+  if {[regexp {\[(WARNING|ERROR)} $messages]} {
+    eco_fail "$sdc does not read cleanly in mode $mode"
+  }
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+
+read_mode func  $::env(LAYOUT_SDC)
+read_mode shift $::env(LAYOUT_SHIFT_SDC)
+define_scene shift_slow -mode shift -liberty $slow_libs
+define_scene shift_fast -mode shift -liberty $fast_libs
+set_mode shift
+set_propagated_clock [all_clocks]
+set_mode func
+
+# ----------------------------------------------------------------
+# Base state
+# ----------------------------------------------------------------
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set base_count 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master in $filler_masters} {
+    continue
+  }
+  incr base_count
+  set base_master([$inst getName]) $master
+  set base_location([$inst getName]) [concat [$inst getLocation] [$inst getOrient]]
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    set base_pins([$net getName]) [net_pins $net]
+  }
+}
+
+# ----------------------------------------------------------------
+# Timing before the change
+# ----------------------------------------------------------------
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+puts "ECO before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -violators > $report_dir/eco_before_electrical.rpt
+report_checks -path_delay min -group_path_count 20 -format summary > $report_dir/eco_before_hold_summary.rpt
+
+# ----------------------------------------------------------------
+# Repair and legalization
+# ----------------------------------------------------------------
+# Repair places a resized cell in the nearest free room, which can be
+# rows away. Each one goes back to its base place first, so that only
+# legalization moves it. Unchanged cells are locked, so only new and
+# resized cells move.
+proc legalize_changed {} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![info exists ::base_master($name)] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    if {$::base_master($name) eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    } else {
+      lassign $::base_location($name) x0 y0 orient0
+      $inst setOrient $orient0
+      $inst setLocation $x0 $y0
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc resized_beyond {cap_um} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![info exists ::base_master($name)] || $::base_master($name) eq [[$inst getMaster] getName]} {
+      continue
+    }
+    lassign $::base_location($name) x0 y0
+    lassign [$inst getLocation] x1 y1
+    if {hypot($x1 - $x0, $y1 - $y0) / double($::dbu) > $cap_um} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+legalize_changed
+
+# A driver that grew where its row has no room beside it would move
+# past the cap. It gets its base size back and is held, so that the
+# second repair buffers its net instead.
+set crowded [resized_beyond $move_cap_um]
+if {[llength $crowded] != 0} {
+  set db [ord::get_db]
+  foreach inst $crowded {
+    set name [$inst getName]
+    puts "ECO $name has no room within $move_cap_um um at its new size, restored"
+    $inst swapMaster [$db findMaster $base_master($name)]
+    lassign $base_location($name) x0 y0 orient0
+    $inst setOrient $orient0
+    $inst setLocation $x0 $y0
+    set_dont_touch $inst
+  }
+  repair_design -slew_margin $eco_slew_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
+  legalize_changed
+  foreach inst $crowded {
+    unset_dont_touch $inst
+  }
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# ----------------------------------------------------------------
+# Changed cells and nets
+# ----------------------------------------------------------------
+set added_count   0
+set resized_count 0
+set moved_count   0
+set largest_move  0.0
+set largest_name  ""
+set moved_lines   {}
+set changed_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists base_master($name)]} {
+    incr added_count
+    lappend changed_insts $inst
+    continue
+  }
+  set changed 0
+  if {$base_master($name) ne [[$inst getMaster] getName]} {
+    incr resized_count
+    set changed 1
+  }
+  lassign $base_location($name) x0 y0 orient0
+  lassign [$inst getLocation] x1 y1
+  if {$x0 != $x1 || $y0 != $y1 || $orient0 ne [$inst getOrient]} {
+    incr moved_count
+    set changed 1
+    set move [expr {hypot($x1 - $x0, $y1 - $y0) / double($dbu)}]
+    lappend moved_lines [format "  %-26s %13.2f" $name $move]
+    if {$move > $largest_move} {
+      set largest_move $move
+      set largest_name $name
+    }
+  }
+  if {$changed} {
+    lappend changed_insts $inst
+  }
+}
+set removed_count [expr {$base_count - ([llength [$block getInsts]] - $added_count)}]
+
+# A net is rerouted where a pin joined or left it, or a cell on it
+# moved or changed size.
+set touched {}
+foreach inst $changed_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![info exists base_pins($name)] || $base_pins($name) ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+set rerouted_count 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted_count
+  }
+}
+puts "ECO nets rerouted: $rerouted_count of [dict size $touched] touched"
+
+# ----------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------
+global_route -end_incremental
+detailed_route -output_drc $report_dir/eco_route_drc.rpt -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer
+
+# Rerouted nets can break the antenna ratios again, so diodes are
+# added once and the changed nets routed again.
+set antenna_count [check_antennas -report_file $report_dir/eco_antenna.rpt]
+if {$antenna_count != 0} {
+  puts "ECO $antenna_count antenna violations after the first route, repairing"
+  repair_antennas sg13g2_antennanp
+  detailed_route -output_drc $report_dir/eco_route_drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer
+  set antenna_count [check_antennas -report_file $report_dir/eco_antenna.rpt]
+}
+if {$antenna_count != 0} {
+  eco_fail "$antenna_count antenna violations on the detailed routes"
+}
+if {[file size $report_dir/eco_route_drc.rpt] != 0} {
+  eco_fail "the router left markers in $report_dir/eco_route_drc.rpt"
+}
+
+# ----------------------------------------------------------------
+# Fill and checks
+# ----------------------------------------------------------------
+filler_placement $filler_masters
+global_connect
+if {[catch {check_placement -verbose} message]} {
+  eco_fail "illegal placement: $message"
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    eco_fail "supply $net is not connected: $message"
+  }
+}
+set wiring_faults [check_wiring]
+if {$wiring_faults != 0} {
+  eco_fail "$wiring_faults wiring faults"
+}
+
+# ----------------------------------------------------------------
+# Database
+# ----------------------------------------------------------------
+write_db  $layout_dir/final.odb
+write_def $layout_dir/final.def
+write_verilog -remove_cells $filler_masters $layout_dir/final.v
+
+# ----------------------------------------------------------------
+# Timing after the change
+# ----------------------------------------------------------------
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+puts "ECO after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical.rpt
+report_checks -path_delay min -group_path_count 20 -format summary > $report_dir/eco_hold_summary.rpt
+report_checks -path_delay max -group_path_count 5 -format summary > $report_dir/eco_setup_summary.rpt
+
+# ----------------------------------------------------------------
+# Change report
+# ----------------------------------------------------------------
+# Antenna diodes of the second route count as added cells too.
+set added_count 0
+foreach inst [$block getInsts] {
+  if {![info exists base_master([$inst getName])] && [[$inst getMaster] getName] ni $filler_masters} {
+    incr added_count
+  }
+}
+set change_count [expr {$added_count + $resized_count}]
+set change_pct   [expr {100.0 * $change_count / $base_count}]
+set report [open $report_dir/eco_changes.rpt w]
+foreach line [list \
+    [format "%-28s %12s %12s" figure value cap] \
+    [format "%-28s %12d" base_instances $base_count] \
+    [format "%-28s %12d" cells_added $added_count] \
+    [format "%-28s %12d" cells_resized $resized_count] \
+    [format "%-28s %12d" cells_removed $removed_count] \
+    [format "%-28s %12.2f %12.2f" added_or_resized_pct $change_pct $change_cap_pct] \
+    [format "%-28s %12d" cells_moved $moved_count] \
+    [format "%-28s %12.2f %12.2f" largest_move_um $largest_move $move_cap_um] \
+    [format "%-28s %12s" largest_move_cell $largest_name] \
+    [format "%-28s %12d" nets_rerouted $rerouted_count] \
+    "moved cells, um" {*}$moved_lines] {
+  puts $line
+  puts $report $line
+}
+close $report
+
+if {$removed_count != 0} {
+  eco_fail "$removed_count cells of the base layout were removed"
+}
+if {$change_pct > $change_cap_pct} {
+  eco_fail [format "%.2f %% of instances added or resized, over the cap of %.2f %%" $change_pct $change_cap_pct]
+}
+if {$largest_move > $move_cap_um} {
+  eco_fail [format "%s moved %.2f um, over the cap of %.2f um" $largest_name $largest_move $move_cap_um]
+}
+puts "ECO PASS: caps on added, resized and moved cells met"

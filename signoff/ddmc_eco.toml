@@ -1,0 +1,81 @@
+# ----------------------------------------------------------------
+# ddmc_eco.toml  Sign-off configuration, late change revision
+# ----------------------------------------------------------------
+include = ["signoff/ddmc.limits.toml", "signoff/ddmc_eco.limits.toml"]
+design  = "design.json"
+patience = 3
+
+[vars]
+layout = "build/ddmc-eco"
+
+[files]
+synth = "build/ddmc/synth/ddmc.v"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# ----------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/ddmc_func.sdc"]
+vars = { HOLD_UNCERTAINTY_NS = "0.06", MAX_TRANSITION_NS = "0.9" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ddmc_shift.sdc"]
+vars = { HOLD_UNCERTAINTY_NS = "0.06", MAX_TRANSITION_NS = "0.9" }
+
+# ----------------------------------------------------------------
+# Frozen base layout
+# ----------------------------------------------------------------
+[frozen]
+start  = "build/ddmc/final.def"
+keep   = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["rebuffer4858", "rebuffer8103", "rebuffer8620", "load_slew12735"]
+reason = "drivers upsized for the 0.9 ns slew limit, moved by legalization alone and less than 5 um, as the ECO's change report lists"
+
+# ----------------------------------------------------------------
+# Asynchronous inputs and crossings
+# ----------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_dl_n"]
+modes  = ["func"]
+reason = "port resets, asserted asynchronously and released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_stream_fifo.wr_gray", "u_stream_fifo.rd_gray", "u_stream_fifo.wr_flush",
+          "u_stream_fifo.rd_hold", "u_stream_fifo.rd_wait"]
+reason = "the FIFO's Gray pointers and the levels of its flush handshake, each through a two-stage synchronizer on the far side"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_stream_fifo.storage"]
+to     = ["u_downlink.dl_data", "u_downlink.dl_first", "u_downlink.dl_last"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written, and held until the read pointer passes them"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_downlink.dl_valid"]
+to     = ["scan_out"]
+modes  = ["func"]
+reason = "the last register of scan chain 7 also drives scan_out[7], which the chip reads only in shift mode"
+
+# ----------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are put in by the layout flow after synthesis; the RTL ties the scan outputs low"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where scan chain 7 passes from clk_core to clk_dl, with its reset tied high"
