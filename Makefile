@@ -59,8 +59,10 @@ OWN_CHECKS = floorplan_check floorplan_check_bad scan_shift scan_shift_bad xchec
 own-checks: gds
 	$(MAKE) $(OWN_CHECKS)
 
+# Both revisions, one whole sign-off at a time
 signoff: gds views
-	status=0; signoff run $(CONFIG) -j $(JOBS) || status=1; $(MAKE) own-checks || status=1; exit $$status
+	status=0; signoff run $(CONFIG) -j $(JOBS) || status=1; $(MAKE) own-checks || status=1; \
+	  $(MAKE) eco-signoff || status=1; exit $$status
 
 signoff-quick: gds
 	signoff run $(CONFIG) -j $(JOBS) --only slack,electrical --out $(BUILD)/signoff-quick
