@@ -14,6 +14,7 @@ r01    channel count, 5 to 7 lanes         synthesis  +0.04     n/a       n/a   
 r02    five-channel netlist, placement     placement  +1.084    0         n/a       n/a       n/a  811,023
 r03    first route and whole sign-off      sign-off   +1.420    0         +0.005    0         0    844,462
 r04    base revision, rebuilt after C1     sign-off   +1.258    0         +0.058    0         0    858,061
+r05    late change, timing ECO             sign-off   +1.258    0         +0.068    0         0    859,334
 =====  ==================================  =========  ========  ========  ========  ========  ===  ==============
 
 The synthesis slack of r01 is the synthesis tool's own layout estimate for
