@@ -29,7 +29,7 @@ File                  Contents
 ``ddmc.v``            final netlist
 ``ddmc_slow.spef``    parasitics, maximum RC
 ``ddmc_fast.spef``    parasitics, minimum RC
-``ddmc_func.sdc``     functional constraints (they source the sign-off's helper)
+``ddmc_func.sdc``     functional constraints (they source the sign-off's SDC procedures)
 ``ddmc_shift.sdc``    scan shift constraints
 ====================  ==========================================================
 
