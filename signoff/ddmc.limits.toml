@@ -86,3 +86,9 @@ max    = 0
 [[goal]]
 figure = "bench_window_latency_cycles"
 max    = 11
+
+# outline fixed at RTL freeze: die 3,009.60 x 1,504.44 um, 2:1, 53% utilization counting macros
+[[goal]]
+figure = "die_area_um2"
+min    = 4527000
+max    = 4528500
