@@ -11,6 +11,7 @@ JOBS    ?= 8
 include tools/tools.mk
 include tools/pnr.mk
 include flow/flow.mk
+include flow/views.mk
 include checks/scan.mk
 include eco/eco.mk
 
