@@ -62,6 +62,12 @@ report [expr {abs($utilization - $target_utilization) <= $utilization_window}] u
 # ----------------------------------------------------------------
 set die_ratio  [expr {($die_urx - $die_llx) / ($die_ury - $die_lly)}]
 set core_ratio [expr {($core_urx - $core_llx) / ($core_ury - $core_lly)}]
+report [expr {abs($die_urx - $die_llx - $die_width) < 0.005 && abs($die_ury - $die_lly - $die_height) < 0.005 &&
+        abs($core_llx - $die_llx - $core_margin_x) < 0.005 && abs($core_lly - $die_lly - $core_margin_y) < 0.005 &&
+        abs($die_urx - $core_urx - $core_margin_x) < 0.005 && abs($die_ury - $core_ury - $core_margin_y) < 0.005}] \
+  frozen_outline [format "die %.2f x %.2f um, core %.2f x %.2f um (frozen die %.2f x %.2f um)" \
+    [expr {$die_urx - $die_llx}] [expr {$die_ury - $die_lly}] [expr {$core_urx - $core_llx}] \
+    [expr {$core_ury - $core_lly}] $die_width $die_height]
 report [expr {abs($die_ratio / $outline_ratio - 1) <= 0.01 && abs($core_ratio / $outline_ratio - 1) <= 0.01}] \
   outline [format "die %.3f, core %.3f west-east over north-south" $die_ratio $core_ratio]
 

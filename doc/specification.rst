@@ -248,6 +248,11 @@ um2. At 2:1, snapped up to the site and row grid, it is 2,978.88 um by
 um by 1,504.44 um (4,527,763 um2). The routed layout of the first sign-off run
 came to 53.0% utilization, counting macros.
 
+Since the freeze the die and core are layout settings and are no longer
+derived from each netlist. The floorplan stops when a netlist, grown by the
+same 12%, would leave the core outside 51% to 55% utilization, and the
+floorplan check fails when the placed or finished layout does.
+
 6.2 Macro rows
 --------------
 

@@ -3,7 +3,11 @@
 # ----------------------------------------------------------------
 
 set flow_dir [file dirname [file normalize [info script]]]
-source $flow_dir/settings.tcl
+if {[info exists ::env(FLOORPLAN_SETTINGS)]} {
+  source $::env(FLOORPLAN_SETTINGS)
+} else {
+  source $flow_dir/settings.tcl
+}
 set layout_dir $::env(LAYOUT_DIR)
 
 # ----------------------------------------------------------------
@@ -62,8 +66,9 @@ set macro_width  [expr {[$sram getWidth]  / double($dbu)}]
 set macro_height [expr {[$sram getHeight] / double($dbu)}]
 
 # ----------------------------------------------------------------
-# Outline from the measured cell area
+# Fit of the netlist in the frozen outline
 # ----------------------------------------------------------------
+# Planned utilization = (macro area + (cell area + scan growth) * (1 + cell growth)) / core area
 array set scan_master_of $scan_flop_map
 set cell_area 0.0
 set scan_area 0.0
@@ -83,10 +88,12 @@ foreach inst [$block getInsts] {
 }
 set macro_area [expr {[llength $macro_insts] * $macro_width * $macro_height}]
 set planned_cell_area [expr {($cell_area + $scan_area) * (1.0 + $cell_growth)}]
-set core_area [expr {($macro_area + $planned_cell_area) / $target_utilization}]
 
-set core_height [expr {$row_height * round(sqrt($core_area / $outline_ratio) / $row_height)}]
-set core_width  [expr {$site_width * round($outline_ratio * $core_height / $site_width)}]
+set core_width  [expr {$die_width  - 2 * $core_margin_x}]
+set core_height [expr {$die_height - 2 * $core_margin_y}]
+set core_area   [expr {$core_width * $core_height}]
+set planned_utilization [expr {($macro_area + $planned_cell_area) / $core_area}]
+
 set band_height [expr {($core_height - 4 * $macro_height - $middle_row_gap) / 2.0}]
 set columns_width [expr {$column_count * $macro_width + ($column_count - 1) * $column_gap}]
 
@@ -115,11 +122,16 @@ set east_width [expr {$core_width - $west_width - $columns_width}]
 puts "FLOORPLAN channels $channel_count columns $column_count macros [llength $macro_insts]"
 puts [format "FLOORPLAN cell area %.0f um2, scan growth %.0f um2 (%d flops), planned with growth %.0f um2" \
   $cell_area $scan_area $flop_count $planned_cell_area]
-puts [format "FLOORPLAN macro area %.0f um2, core area %.0f um2 at %.0f %%" \
-  $macro_area [expr {$core_width * $core_height}] [expr {100 * $target_utilization}]]
+puts [format "FLOORPLAN macro area %.0f um2, core area %.0f um2, planned utilization %.1f %% (target %.0f +/- %.0f)" \
+  $macro_area $core_area [expr {100 * $planned_utilization}] [expr {100 * $target_utilization}] \
+  [expr {100 * $utilization_window}]]
 puts [format "FLOORPLAN core %.2f x %.2f um, band %.2f um, west %.2f um, columns %.2f um, east %.2f um" \
   $core_width $core_height $band_height $west_width $columns_width $east_width]
 
+if {abs($planned_utilization - $target_utilization) > $utilization_window} {
+  puts "FLOORPLAN FAIL: the netlist no longer fits the frozen outline at the target utilization"
+  exit 1
+}
 if {$band_height < $min_band_height || $east_width < $min_east_region || $middle_row_gap < $min_middle_row_gap} {
   puts "FLOORPLAN FAIL: the outline leaves no room for the bands or the east region"
   exit 1

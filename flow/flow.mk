@@ -32,7 +32,7 @@ ROUTE_INPUTS     = flow/route.tcl flow/libraries.tcl flow/settings.tcl flow/read
 FINISH_INPUTS    = flow/finish.tcl flow/libraries.tcl flow/settings.tcl flow/read_constraints.tcl \
                    $(LAYOUT_SDC) $(LAYOUT_DIR)/routed.odb
 
-.PHONY: floorplan place cts route finish gds placed_image floorplan_check floorplan_check_bad layout_stamps_force \
+.PHONY: floorplan place cts route finish gds placed_image floorplan_check floorplan_check_bad floorplan_fit_bad layout_stamps_force \
         clock_report clock_report_bad hold_share hold_share_bad
 .DELETE_ON_ERROR:
 
@@ -117,12 +117,24 @@ floorplan_check_bad:
 	@sort tests/cases/floorplan_bad/expected_failures.txt | diff - $(LAYOUT_LOGS)/floorplan_check_bad.seen
 	@echo "floorplan check failed the bad case as expected"
 
+# A netlist that has grown by a quarter no longer fits the frozen outline
+floorplan_fit_bad: $(LAYOUT_NETLIST)
+	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_DIR)/fit_bad
+	@if FLOORPLAN_SETTINGS=tests/cases/floorplan_fit_bad/settings.tcl LAYOUT_DIR=$(LAYOUT_DIR)/fit_bad \
+	  $(call pnr_run,flow/floorplan.tcl,$(LAYOUT_LOGS)/floorplan_fit_bad.log) > /dev/null 2>&1; then \
+	  echo "floorplan passed a netlist that does not fit the outline"; exit 1; fi
+	@grep '^FLOORPLAN macro area' $(LAYOUT_LOGS)/floorplan_fit_bad.log
+	@grep -q '^FLOORPLAN FAIL: the netlist no longer fits' $(LAYOUT_LOGS)/floorplan_fit_bad.log
+	@echo "floorplan stopped on the grown netlist as expected"
+
 # ----------------------------------------------------------------
 # Clock and hold checks of the finished layout
 # ----------------------------------------------------------------
-CHECK_LOGS = $(LAYOUT_DIR)/checks
+# CHECK_LAYOUT names the finished layout under check, base or flight
+CHECK_LAYOUT ?= $(LAYOUT_DIR)
+CHECK_LOGS    = $(CHECK_LAYOUT)/checks
 
-clock_report: $(LAYOUT_DIR)/final.def
+clock_report: $(CHECK_LAYOUT)/final.def
 	@mkdir -p $(CHECK_LOGS)
 	set -o pipefail; for corner in slow fast; do \
 	  CLOCK_CORNER=$$corner CLOCK_DEF=$< CLOCK_WORK=$(CHECK_LOGS) \

@@ -31,16 +31,20 @@ set lane_name_pattern    {^gen_lane\\?\[([0-9]+)\\?\][./]}
 # ----------------------------------------------------------------
 # Floorplan: outline
 # ----------------------------------------------------------------
-# core area = (macro area + (cell area + scan growth) * (1 + cell growth)) / utilization
+# The outline was frozen with the RTL. Its derivation stands in the
+# specification, and the floorplan stops when the netlist no longer
+# fits the target utilization inside it.
+set die_width            3009.60
+set die_height           1504.44
+set core_margin_x        15.36
+set core_margin_y        7.56
 set target_utilization   0.53
 set utilization_window   0.02
 # Tree and repair add 15 to 20 % of cell area on this kit in general.
 # On this block the first routed layout grew 12 % over the scan
-# netlist, and the outline is sized with that figure.
+# netlist, and the fit is judged with that figure.
 set cell_growth          0.12
 set outline_ratio        2.0
-set core_margin_x        15.36
-set core_margin_y        7.56
 set row_height           3.78
 set site_width           0.48
 
