@@ -318,7 +318,7 @@ proc chain_successors {net} {
         lappend found [list flop $inst]
       } elseif {$master eq $scan_lockup_master && $pin eq "D"} {
         lappend found [list lockup $inst]
-      } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+      } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master] || ([regexp {^sg13g2_and2_} $master] && $pin eq "A")} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet]

@@ -13,7 +13,7 @@ SCAN_MODELS      = $(SCAN_DIR)/cells.v checks/scan/scan_clock_gate.sv checks/sca
 SCAN_REFERENCE   = $(SCAN_DIR)/bad/reference
 
 # Broken netlists and the fault that the trace must report on each
-SCAN_FAULTS      = cross lockup sync_name sync_data gate
+SCAN_FAULTS      = cross lockup sync_name sync_data gate out_gate
 SCAN_SIM_FAULTS  = cross gate
 
 SCAN_EXPECT_cross     = ends at scan_out
@@ -21,6 +21,7 @@ SCAN_EXPECT_lockup    = no lockup latch
 SCAN_EXPECT_sync_name = ends on the synchronizer stage
 SCAN_EXPECT_sync_data = takes data from the other clock
 SCAN_EXPECT_gate      = has no test enable
+SCAN_EXPECT_out_gate  = is not enabled by scan_en
 
 .PHONY: scan_shift scan_shift_bad scan_bad_reference
 

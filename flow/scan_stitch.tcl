@@ -172,7 +172,15 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 # ----------------------------------------------------------------
 set tie_master    [$db findMaster $tie_high_master]
 set lockup_master [$db findMaster $scan_lockup_master]
+set gate_master   [$db findMaster $scan_out_gate_master]
 set lockup_count 0
+
+set scan_en_term [$block findBTerm scan_en]
+if {$scan_en_term eq "NULL" || [$scan_en_term getNet] eq "NULL"} {
+  puts "SCAN FAIL: no scan_en port to gate the scan outputs with"
+  exit 1
+}
+set scan_en_net [$scan_en_term getNet]
 
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set scan_in_term [$block findBTerm "scan_in\[$chain\]"]
@@ -210,7 +218,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set previous $inst
   }
 
-  # The scan output was tied low until now
+  # The scan output was tied low until now. It stays low outside shift
+  # mode, because the last flop of a chain may hold unknown data from a
+  # macro after reset.
   set old_net [$scan_out_term getNet]
   if {$old_net ne "NULL"} {
     $scan_out_term disconnect
@@ -220,7 +230,20 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
       odb::dbNet_destroy $old_net
     }
   }
-  $scan_out_term connect $shift_net
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  lassign [$previous getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm $scan_out_gate_data] connect $shift_net
+  [$gate findITerm $scan_out_gate_enable] connect $scan_en_net
+  set out_net [$block findNet "scan_out\[$chain\]"]
+  if {$out_net ne "NULL"} {
+    puts "SCAN FAIL: net scan_out\[$chain\] is still in use after the tie was taken off"
+    exit 1
+  }
+  set out_net [odb::dbNet_create $block "scan_out\[$chain\]"]
+  [$gate findITerm $scan_out_gate_output] connect $out_net
+  $scan_out_term connect $out_net
   puts "SCAN chain $chain: [llength $chain_members($chain)] flops from [$scan_in_term getName] to [$scan_out_term getName]"
 }
 puts "SCAN $flop_count flops in $scan_chain_count chains, $lockup_count lockup latches"

@@ -101,6 +101,10 @@ set scan_flop_map        {sg13g2_dfrbp_1   sg13g2_sdfrbp_1
 set scan_lockup_master   sg13g2_dllrq_1
 set tie_high_master      sg13g2_tiehi
 set scan_clock_order     {clk_core clk_dl}
+set scan_out_gate_master sg13g2_and2_1
+set scan_out_gate_data   A
+set scan_out_gate_enable B
+set scan_out_gate_output X
 set scan_column_width    120.0
 
 # ----------------------------------------------------------------

@@ -45,13 +45,6 @@ from   = ["u_stream_fifo.storage"]
 to     = ["u_downlink.dl_data", "u_downlink.dl_first", "u_downlink.dl_last"]
 reason = "FIFO words, read only once the synchronized write pointer shows them written, and held until the read pointer passes them"
 
-[[crossing]]
-scheme = "other"
-from   = ["u_downlink.dl_valid"]
-to     = ["scan_out"]
-modes  = ["func"]
-reason = "the last register of scan chain 7 also drives scan_out[7], which the chip reads only in shift mode"
-
 # ----------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------

@@ -46,7 +46,7 @@ def set_pin(text, name, pin, value):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("fault", choices=["cross", "lockup", "sync_name", "sync_data", "gate"])
+    parser.add_argument("fault", choices=["cross", "lockup", "sync_name", "sync_data", "gate", "out_gate"])
     parser.add_argument("netlist")
     parser.add_argument("chains")
     parser.add_argument("output")
@@ -115,6 +115,15 @@ def main():
         gate = match.group(1).lstrip("\\").strip()
         text = set_pin(text, gate, "SCE", "1'b0")
         print("clock gate %s has its test enable tied low" % gate)
+
+    elif options.fault == "out_gate":
+        # A scan output gate is held open
+        match = re.search(r"\n\s*sg13g2_and2_\d+\s+(scan_out_gate_\d+)\s*\(", text)
+        if not match:
+            raise SystemExit("SCAN BREAK FAIL: no scan output gate")
+        gate = match.group(1)
+        text = set_pin(text, gate, "B", "1'b1")
+        print("scan output gate %s has its enable tied high" % gate)
 
     open(options.output, "w").write(text)
     return 0

@@ -10,6 +10,7 @@ from collections import defaultdict
 
 BUFFER_MASTER   = re.compile(r"sg13g2_(buf|dlygate\w*)_\d+$")
 INVERTER_MASTER = re.compile(r"sg13g2_inv_\d+$")
+AND_MASTER      = re.compile(r"sg13g2_and2_\d+$")
 TIE_HIGH_MASTER = re.compile(r"sg13g2_tiehi$")
 TIE_LOW_MASTER  = re.compile(r"sg13g2_tielo$")
 SYNC_FIRST_NAME = re.compile(r"(sync|reset)_stage1\b")
@@ -170,29 +171,57 @@ class Netlist:
             return "logic " + name, gates, inversions
         raise SystemExit("SCAN FAIL: clock loop behind net %s" % net)
 
-    def shift_targets(self, net):
-        """Scan inputs, lockup latches and scan outputs reached from a net."""
-        found = []
-        pending = [(net, 0)]
+    def reaches_scan_out(self, net):
+        """Whether a net drives a scan output, directly or behind buffers."""
+        pending = [net]
         seen = set()
         while pending:
-            current, inversions = pending.pop()
+            current = pending.pop()
+            if current is None or current in seen:
+                continue
+            seen.add(current)
+            if self.ports.get(current) == "output" and current.startswith("scan_out["):
+                return True
+            for name, pin in self.loads.get(current, []):
+                step = self.through(name)
+                if step is not None and pin == step[0]:
+                    pending.append(self.pin(name, step[1]))
+        return False
+
+    def shift_targets(self, net, scan_enable):
+        """Scan inputs, lockup latches and scan outputs reached from a net.
+
+        A scan output must be reached through an AND gate whose other
+        input is the scan enable, so that it stays low outside shift mode.
+        """
+        found = []
+        pending = [(net, 0, False)]
+        seen = set()
+        while pending:
+            current, inversions, gated = pending.pop()
             if current in seen:
                 continue
             seen.add(current)
             if self.ports.get(current) == "output" and current.startswith("scan_out["):
-                found.append(("port", current, inversions))
+                found.append(("port", current, inversions, gated))
             for name, pin in self.loads.get(current, []):
                 if pin == "SCD" and self.is_scan_flop(name):
-                    found.append(("flop", name, inversions))
+                    found.append(("flop", name, inversions, gated))
                 elif pin == "D" and self.is_lockup_latch(name):
-                    found.append(("latch", name, inversions))
+                    found.append(("latch", name, inversions, gated))
+                elif AND_MASTER.match(self.master(name)) and pin == "A" and self.reaches_scan_out(self.pin(name, "X")):
+                    enable_name, enable_pin, enable_inversions = self.source(self.pin(name, "B"))
+                    output = self.pin(name, "X")
+                    if enable_name != "" or enable_pin != scan_enable or enable_inversions % 2:
+                        found.append(("gate", name, inversions, gated))
+                    elif output is not None:
+                        pending.append((output, inversions, True))
                 else:
                     step = self.through(name)
                     if step is not None and pin == step[0]:
                         output = self.pin(name, step[1])
                         if output is not None:
-                            pending.append((output, inversions + step[2]))
+                            pending.append((output, inversions + step[2], gated))
         return found
 
 
@@ -266,15 +295,21 @@ def main():
         end = None
         net = scan_in
         while True:
-            targets = netlist.shift_targets(net)
+            targets = netlist.shift_targets(net, options.scan_enable)
             if len(targets) != 1:
-                described = ", ".join("%s %s" % (kind, name) for kind, name, _ in targets) or "nothing"
+                described = ", ".join("%s %s" % (kind, name) for kind, name, _, _ in targets) or "nothing"
                 faults.append("chain %d: net %s after %d flops shifts into %s" % (chain, net, len(members), described))
                 break
-            kind, name, steps = targets[0]
+            kind, name, steps, gated = targets[0]
             inversions += steps
+            if kind == "gate":
+                faults.append("chain %d: gate %s in front of the scan output is not enabled by %s"
+                              % (chain, name, options.scan_enable))
+                break
             if kind == "port":
                 end = name
+                if not gated:
+                    faults.append("chain %d: scan output %s is not gated by %s" % (chain, name, options.scan_enable))
                 break
             if kind == "latch":
                 if pending_latch is not None:
