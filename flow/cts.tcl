@@ -35,15 +35,37 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------
 # Early SRAM clocks
 # ----------------------------------------------------------------
-# Each macro's clock pins move up the tree, one level at a time, until
-# they lead the lane registers by the planned amount at the slow
-# corner. That buys read-path setup and hold room at the macro inputs.
+# Each macro's two clock pins get a driver of their own below the pins,
+# fed from a tree net up to three levels above the lane's leaf nets.
+# Feed and driver size are chosen together, so that the pins lead the
+# lane registers by the planned amount at the slow corner. A whole tree
+# level alone is too coarse a step.
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 set scan_masters [dict values $scan_flop_map]
 
 proc clock_arrival {inst pin} {
   set sta_pin [sta::find_pin "[$inst getName]/$pin"]
   return [expr {1e9 * [sta::Pin_arrival $sta_pin rise max]}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc net_load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
 }
 
 foreach inst [$block getInsts] {
@@ -62,30 +84,71 @@ foreach inst [$block getInsts] {
     set total [expr {$total + [clock_arrival $register CLK]}]
   }
   set register_arrival [expr {$total / [llength $lane_registers($lane)]}]
+  set name [$inst getName]
 
-  for {set level 0} {$level < 4} {incr level} {
-    set lead [expr {$register_arrival - [clock_arrival $inst A_CLK]}]
-    if {$lead >= $sram_clock_lead} {
-      break
-    }
-    set driver ""
-    foreach iterm [[[$inst findITerm A_CLK] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+  # The tree builder may hang the two clock pins on different leaves
+  set net [[$inst findITerm A_CLK] getNet]
+  set b_clock [$inst findITerm B_CLK]
+  if {[$b_clock getNet] ne $net} {
+    $b_clock disconnect
+    $b_clock connect $net
+  }
+
+  # Feeds: the macro's tree net and the nets above it
+  set feeds {}
+  for {set level 0} {$level <= 3 && $net ne "NULL"} {incr level} {
+    lappend feeds $net
+    set driver [net_driver $net]
     if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
       break
     }
-    set upper_net [[$driver findITerm A] getNet]
-    foreach pin {A_CLK B_CLK} {
-      set term [$inst findITerm $pin]
-      $term disconnect
-      $term connect $upper_net
+    set net [[$driver findITerm A] getNet]
+  }
+
+  set pin_box [[$inst findITerm A_CLK] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  if {[$inst getOrient] eq "R0"} {
+    set y [expr {[$pin_box yMin] / double($dbu) - $macro_pin_keepout - $row_height}]
+  } else {
+    set y [expr {[$pin_box yMax] / double($dbu) + $macro_pin_keepout}]
+  }
+  set driver [insert_buffer -buffer_cell [lindex $sram_clock_drivers 0] -load_pins [list $name/A_CLK $name/B_CLK] \
+    -location [list $x $y] -buffer_name clkbuf_sram -net_name clknet_sram]
+  if {[catch {$driver getName} driver_name]} {
+    set driver_name [get_full_name $driver]
+  }
+  set driver [$block findInst $driver_name]
+  set driver_input [$driver findITerm A]
+
+  set best ""
+  foreach feed $feeds {
+    if {[$driver_input getNet] ne $feed} {
+      if {[net_load_count $feed] >= $cts_cluster_size} {
+        continue
+      }
+      $driver_input disconnect
+      $driver_input connect $feed
     }
     estimate_parasitics -placement
+    foreach master $sram_clock_drivers {
+      replace_cell $driver_name $master
+      set lead [expr {$register_arrival - [clock_arrival $inst A_CLK]}]
+      set distance [expr {abs($lead - $sram_clock_lead)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $feed $master $lead]
+      }
+    }
   }
-  puts [format "CTS %s leads its lane registers by %.3f ns" [$inst getName] $lead]
+  lassign $best distance feed master lead
+  if {[$driver_input getNet] ne $feed} {
+    $driver_input disconnect
+    $driver_input connect $feed
+  }
+  replace_cell $driver_name $master
+  estimate_parasitics -placement
+  set lead [expr {$register_arrival - [clock_arrival $inst A_CLK]}]
+  puts [format "CTS %s leads its lane registers by %.3f ns behind %s (%s) on %s" \
+    $name $lead $driver_name $master [$feed getName]]
 }
 
 # ----------------------------------------------------------------

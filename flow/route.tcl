@@ -22,67 +22,6 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------
-# Macro clock fanout
-# ----------------------------------------------------------------
-# An early macro hangs its two clock pins on a tree net that already
-# drives seven buffers, which breaks the kit's fanout limit of 8. The
-# pins then get a buffer of the bypassed driver's size, fed from that
-# driver's input, so that the lead over the lane registers is kept.
-set fanout_limit 8
-
-proc net_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $sram_master} {
-    continue
-  }
-  set clock_net [[$inst findITerm A_CLK] getNet]
-  if {[llength [net_loads $clock_net]] <= $fanout_limit} {
-    continue
-  }
-  set driver [net_driver $clock_net]
-  set upper_net [[$driver findITerm A] getNet]
-  if {[llength [net_loads $upper_net]] >= $fanout_limit} {
-    puts "ROUTE FAIL: [$inst getName] clock net [$clock_net getName] is over the fanout limit and its upper net is full"
-    exit 1
-  }
-  set dbu [$block getDbUnitsPerMicron]
-  set location [$driver getLocation]
-  set name [$inst getName]
-  set buffer [insert_buffer -buffer_cell [[$driver getMaster] getName] \
-    -load_pins [list $name/A_CLK $name/B_CLK] \
-    -location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]] \
-    -buffer_name clkbuf_macro -net_name clknet_macro]
-  if {[catch {$buffer getName} buffer_name]} {
-    set buffer_name [get_full_name $buffer]
-  }
-  set input [$block findInst $buffer_name]
-  set input_term [$input findITerm A]
-  $input_term disconnect
-  $input_term connect $upper_net
-  puts [format "ROUTE macro %s clock pins on %s behind %s" $name [[[$input findITerm X] getNet] getName] \
-    [$input getName]]
-}
-detailed_placement
-
-# ----------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------
 foreach {layer adjustment} $layer_adjustments {
@@ -132,6 +71,87 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+
+# ----------------------------------------------------------------
+# Macro clock lead on the global routes
+# ----------------------------------------------------------------
+# The placement estimate misjudges the leads by up to 0.1 ns, so each
+# macro clock driver is sized again on the global routes when its lead
+# strays from the middle of the window.
+set scan_masters [dict values $scan_flop_map]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $scan_masters && [regexp $lane_name_pattern [$inst getName] -> lane]} {
+    lappend lane_registers($lane) $inst
+  }
+}
+
+proc clock_arrival {inst pin} {
+  set sta_pin [sta::find_pin "[$inst getName]/$pin"]
+  return [expr {1e9 * [sta::Pin_arrival $sta_pin rise max]}]
+}
+
+proc macro_lead {inst} {
+  global lane_registers sram_name_pattern
+  regexp $sram_name_pattern [$inst getName] -> lane half
+  set total 0.0
+  foreach register $lane_registers($lane) {
+    set total [expr {$total + [clock_arrival $register CLK]}]
+  }
+  return [expr {$total / [llength $lane_registers($lane)] - [clock_arrival $inst A_CLK]}]
+}
+
+proc macro_clock_driver {inst} {
+  foreach iterm [[[$inst findITerm A_CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc report_macro_leads {block stage} {
+  global sram_master
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+      set driver [macro_clock_driver $inst]
+      puts [format "ROUTE %s lead %.3f ns at %s, driver %s (%s)" [$inst getName] [macro_lead $inst] $stage \
+        [$driver getName] [[$driver getMaster] getName]]
+    }
+  }
+}
+
+set resized_drivers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  set driver [macro_clock_driver $inst]
+  if {$driver eq "" || ![string match clkbuf_sram* [$driver getName]]} {
+    puts "ROUTE FAIL: [$inst getName] has no clock driver of its own"
+    exit 1
+  }
+  set lead [macro_lead $inst]
+  if {abs($lead - $sram_clock_lead) <= $sram_clock_lead_window} {
+    continue
+  }
+  set best [list [expr {abs($lead - $sram_clock_lead)}] [[$driver getMaster] getName]]
+  foreach master $sram_clock_drivers {
+    replace_cell [$driver getName] $master
+    set distance [expr {abs([macro_lead $inst] - $sram_clock_lead)}]
+    if {$distance < [lindex $best 0]} {
+      set best [list $distance $master]
+    }
+  }
+  replace_cell [$driver getName] [lindex $best 1]
+  incr resized_drivers
+}
+if {$resized_drivers} {
+  detailed_placement
+  global_route -start_incremental
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+report_macro_leads $block "global route"
 
 # ----------------------------------------------------------------
 # Antenna repair
@@ -187,6 +207,9 @@ write_def $layout_dir/routed.def
 write_verilog $layout_dir/routed.v
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $layout_dir/routed.spef
+read_spef $layout_dir/routed.spef
+report_macro_leads $block extraction
 report_worst_slack -max
 report_worst_slack -min
 report_tns

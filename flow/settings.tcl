@@ -126,9 +126,12 @@ set cts_cluster_diameter 60
 # Port registers must sit within 500 ps of the mean arrival, and the
 # tree builder spends skew on timing unless it is bounded.
 set cts_max_skew         0.25
-# The macro clock pins lead the lane registers, for read-path setup
-# and hold room at the macro inputs.
-set sram_clock_lead      0.3
+# The macro clock pins lead the lane registers by 0.3 to 0.5 ns, for
+# read-path setup and hold room at the macro inputs. Their drivers aim
+# at the middle of that window.
+set sram_clock_lead      0.4
+set sram_clock_lead_window 0.07
+set sram_clock_drivers   {sg13g2_buf_4 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
 # Hold into the macros needs this margin at the slow corner.
 set hold_margin          0.1
 
