@@ -103,12 +103,13 @@ EQUIV_NETLIST ?= $(SYNTH_DIR)/ddmc.v
 EQUIV_HINTS   ?= $(SYNTH_DIR)/stages
 EQUIV_DIR     ?= $(BUILD)/ddmc/equiv
 EQUIV_WALL_S  ?= 3600
+EQUIV_EXPECT_FAILURE ?=
 
-# Scan chains drive scan_out only in the netlist, so the port comes off the reference and off a copy of the netlist
-DROP_SCAN_OUT = perl -0pe 's{^(module\s+ddmc\s*\()(.*?)(\)\s*;)}{my ($$head, $$ports, $$tail) = ($$1, $$2, $$3); \
-                $$ports =~ s/\bscan_out\b\s*,\s*|,\s*\bscan_out\b//; "$$head$$ports$$tail"}sme; \
-                s{^(\s*)output(\s*\[[^\]]*\])?\s+scan_out\s*;}{$$1wire$$2 scan_out;}m'
+# Cells without logic that the layout adds
+EQUIV_NO_LOGIC_CELLS = sg13g2_antennanp sg13g2_fill_[0-9]+ sg13g2_decap_[0-9]+
 
+# The netlist copy loses scan_out, which the scan chains drive and the reference lacks,
+# and the cells without logic. The outer time limit only guards against a hang past the job's own budget.
 .PHONY: equiv
 equiv: $(EQUIV_NETLIST)
 	rm -rf $(EQUIV_DIR)
@@ -117,8 +118,8 @@ equiv: $(EQUIV_NETLIST)
 	    --findings $(EQUIV_DIR)/ref/findings.txt -o $(EQUIV_DIR)/ref/ddmc.v $(RTL_FILES) \
 	    > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	cat $(EQUIV_DIR)/ref/findings.txt
-	$(DROP_SCAN_OUT) $(EQUIV_NETLIST) > $(EQUIV_DIR)/net/ddmc.v
-	! grep -q 'output.*\bscan_out\b' $(EQUIV_DIR)/net/ddmc.v
+	python3 tools/equiv_netlist.py $(EQUIV_NETLIST) $(EQUIV_DIR)/net/ddmc.v --top ddmc \
+	    --drop-output scan_out --drop-cells '$(EQUIV_NO_LOGIC_CELLS)' | tee $(EQUIV_DIR)/net/changes.txt
 	if [ -d $(EQUIV_HINTS) ]; then cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/hints; fi
 	{ echo "input_paths:"; \
 	  echo "  - ['ref/ddmc.v', 'ref/ddmc.v.boxes']"; \
@@ -138,4 +139,69 @@ equiv: $(EQUIV_NETLIST)
 	  echo "log_file: equiv.log"; \
 	  if [ -d $(EQUIV_DIR)/hints ]; then echo "hints: ['hints']"; fi; \
 	} > $(EQUIV_DIR)/job.yaml
-	cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && { timeout $$(( $(EQUIV_WALL_S) + 300 )) $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
+	    echo $$? > eqcheck.rc; }
+	python3 tools/equiv_verdict.py --report $(EQUIV_DIR)/report.json --log $(EQUIV_DIR)/equiv.log \
+	    --exit-code $(EQUIV_DIR)/eqcheck.rc --netlist $(EQUIV_NETLIST) --output $(EQUIV_DIR)/verdict.txt \
+	    $(if $(EQUIV_EXPECT_FAILURE),--expect-failure '$(EQUIV_EXPECT_FAILURE)')
+
+# Both final netlists, the base's and the flight revision's
+EQUIV_FINAL_NETLIST ?= $(LAYOUT_DIR)/final.v
+EQUIV_FINAL_DIR     ?= $(LAYOUT_DIR)/equiv-final
+EQUIV_ECO_NETLIST   ?= $(ECO_DIR)/final.v
+EQUIV_ECO_DIR       ?= $(ECO_DIR)/equiv
+
+.PHONY: equiv-final equiv-eco
+equiv-final:
+	$(MAKE) equiv EQUIV_NETLIST=$(EQUIV_FINAL_NETLIST) EQUIV_DIR=$(EQUIV_FINAL_DIR)
+
+equiv-eco:
+	$(MAKE) equiv EQUIV_NETLIST=$(EQUIV_ECO_NETLIST) EQUIV_DIR=$(EQUIV_ECO_DIR)
+
+# ----------------------------------------------------------------
+# Equivalence bad cases
+# ----------------------------------------------------------------
+# One gate before the dl_valid register gets its dual function, and the
+# proof must fail at dl_valid. Copies of that run's report and log are
+# then broken one way each, and the verdict, which accepts the run
+# itself, must refuse every copy for the named cause.
+EQUIV_BAD_NETLIST ?= $(EQUIV_FINAL_NETLIST)
+EQUIV_BAD_DIR     ?= $(LAYOUT_DIR)/equiv-bad
+EQUIV_BAD_PORT    ?= dl_valid
+EQUIV_BAD_CASES    = missing_report cut_report unknown_line time_out
+
+EQUIV_BAD_CAUSE_missing_report = no report
+EQUIV_BAD_CAUSE_cut_report     = report section 'comparison' is missing
+EQUIV_BAD_CAUSE_unknown_line   = unparsed log line
+EQUIV_BAD_CAUSE_time_out       = time-out
+
+.PHONY: equiv-bad
+equiv-bad:
+	$(MAKE) $(EQUIV_BAD_NETLIST)
+	rm -rf $(EQUIV_BAD_DIR)
+	mkdir -p $(EQUIV_BAD_DIR)
+	python3 tests/cases/equiv_bad/mutate.py gate $(EQUIV_BAD_NETLIST) $(EQUIV_BAD_DIR)/mutant.v \
+	    --port '$(EQUIV_BAD_PORT)' --liberty $(STD_LIB)
+	$(MAKE) equiv EQUIV_NETLIST=$(EQUIV_BAD_DIR)/mutant.v EQUIV_DIR=$(EQUIV_BAD_DIR)/proof \
+	    EQUIV_EXPECT_FAILURE='$(EQUIV_BAD_PORT)'
+
+# Broken copies of the run
+	$(foreach case,$(EQUIV_BAD_CASES),mkdir -p $(EQUIV_BAD_DIR)/$(case) && \
+	    cp $(EQUIV_BAD_DIR)/proof/{report.json,equiv.log,eqcheck.rc} $(EQUIV_BAD_DIR)/$(case)/;)
+	rm $(EQUIV_BAD_DIR)/missing_report/report.json
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["comparison"]; json.dump(report, open(sys.argv[1], "w"))' \
+	    $(EQUIV_BAD_DIR)/cut_report/report.json
+	echo 'a message in no format that the verdict knows' >> $(EQUIV_BAD_DIR)/unknown_line/equiv.log
+
+# The same job with a two-second budget and no hints
+	cp -r $(EQUIV_BAD_DIR)/proof/ref $(EQUIV_BAD_DIR)/proof/net $(EQUIV_BAD_DIR)/time_out/
+	sed 's/^budget_wall_s: .*/budget_wall_s: 2/; /^hints:/d' $(EQUIV_BAD_DIR)/proof/job.yaml > $(EQUIV_BAD_DIR)/time_out/job.yaml
+	cd $$(realpath $(EQUIV_BAD_DIR)/time_out) && { $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; echo $$? > eqcheck.rc; }
+
+	$(foreach case,$(EQUIV_BAD_CASES),\
+	  if python3 tools/equiv_verdict.py --report $(EQUIV_BAD_DIR)/$(case)/report.json --log $(EQUIV_BAD_DIR)/$(case)/equiv.log \
+	      --exit-code $(EQUIV_BAD_DIR)/$(case)/eqcheck.rc --output $(EQUIV_BAD_DIR)/$(case)/verdict.txt \
+	      --expect-failure '$(EQUIV_BAD_PORT)' > /dev/null; then echo "EQUIV BAD FAIL: $(case) passed"; exit 1; fi; \
+	  grep -m1 "^fault.*$(EQUIV_BAD_CAUSE_$(case))" $(EQUIV_BAD_DIR)/$(case)/verdict.txt \
+	    || { echo "EQUIV BAD FAIL: $(case) failed for another cause"; exit 1; };)
+	@echo "EQUIV BAD PASS"
