@@ -184,19 +184,29 @@ if {$part eq "abstract"} {
 # ----------------------------------------------------------------
 # Timing models
 # ----------------------------------------------------------------
-# Every signal port needs an arc at every corner. A port held by case
-# analysis in functional mode has none by design, and a clock port
-# counts as the related pin of the arcs of others.
+# Every signal port needs an arc at every corner. A port that case
+# analysis holds constant in functional mode has none by design, and a
+# clock port counts as the related pin of the arcs of others.
 if {$part eq "models"} {
   set lef_pins [lef_signal_pins [need_file $view_dir/ddmc.lef]]
+
+  # Ports that functional mode holds constant, found on the netlist
+  foreach lib $::env(VIEWS_LIBS) {
+    read_liberty [need_file $lib]
+  }
+  set netlist  [need_file $view_dir/ddmc.v]
+  set sdc_file [need_file $view_dir/ddmc_func_slow.sdc]
+  read_cleanly $netlist {
+    read_verilog $netlist
+    link_design $design_name
+  }
+  read_cleanly $sdc_file {read_sdc $sdc_file}
   set constants {}
-  set stream [open [need_file $view_dir/ddmc_func_slow.sdc]]
-  foreach line [split [read $stream] \n] {
-    if {[regexp {^\s*set_case_analysis\s+\S+\s+\[get_ports\s+\{([^\}]*)\}\]} $line -> names]} {
-      lappend constants {*}$names
+  foreach port [get_ports *] {
+    if {[sta::pin_sim_logic_value [sta::get_port_pin $port]] in {0 1}} {
+      lappend constants [get_full_name $port]
     }
   }
-  close $stream
 
   set check_types {setup_rising setup_falling hold_rising hold_falling recovery_rising recovery_falling
                    removal_rising removal_falling non_seq_setup_rising non_seq_hold_rising}
@@ -280,7 +290,7 @@ if {$part eq "models"} {
         check_fail "pin $name of $lib_file is not a port of the abstract"
       }
     }
-    puts "CHECK models: $corner model has arcs on $checked ports, [llength $constants] held by case analysis ($constants)"
+    puts "CHECK models: $corner model has arcs on $checked ports, [llength $constants] held constant in functional mode ($constants)"
   }
   check_end models
 }
@@ -306,7 +316,7 @@ if {$part eq "timing"} {
   }
   set unresolved 0
   foreach instance [get_cells *] {
-    if {[get_property $instance is_hierarchical] || [get_lib_cells -quiet -of_objects $instance] eq ""} {
+    if {[get_property $instance is_hierarchical] || [get_property $instance liberty_cell] in {"" NULL}} {
       incr unresolved
       if {$unresolved <= 5} {
         check_fail "instance [get_full_name $instance] of [get_property $instance ref_name] is unresolved"

@@ -380,8 +380,13 @@ puts $stream "# late for -max and early for -min, as measured on this layout:"
 puts $stream [format "#   %-10s %10s %10s  %s" clock late_ns early_ns register]
 dict for {clock_name pins} $references {
   dict for {pin sides} $pins {
-    set late  [expr {[dict exists $sides max] ? [format %.4f [dict get $sides max]] : "-"}]
-    set early [expr {[dict exists $sides min] ? [format %.4f [dict get $sides min]] : "-"}]
+    set late  [expr {[dict exists $sides max] ? [dict get $sides max] : "-"}]
+    set early [expr {[dict exists $sides min] ? [dict get $sides min] : "-"}]
+    foreach name {late early} {
+      if {[set $name] ne "-"} {
+        set $name [format %.4f [set $name]]
+      }
+    }
     puts $stream [format "#   %-10s %10s %10s  %s" $clock_name $late $early $pin]
   }
 }

@@ -149,7 +149,7 @@ views_check_run = \
   status=0; mkdir -p $(4); rm -f $(4)/views_check_*.log $(4)/views_check_*.failed; \
   VIEWS_CHECK_PART=abstract VIEWS_DIR=$(2) VIEWS_DEF=$(3) openroad -no_splash -exit checks/views_check.tcl \
     > $(4)/views_check_abstract.log 2>&1 || status=1; \
-  VIEWS_CHECK_PART=models VIEWS_DIR=$(2) sta -no_splash -exit checks/views_check.tcl \
+  VIEWS_CHECK_PART=models VIEWS_DIR=$(2) VIEWS_LIBS="$(VIEW_LIBS_slow)" sta -no_splash -exit checks/views_check.tcl \
     > $(4)/views_check_models.log 2>&1 || status=1; \
   for mode in $(VIEW_MODES); do \
     for corner in $(VIEW_CORNERS); do \
@@ -187,7 +187,7 @@ views_check_bad: views-eco
 	    VIEWS_CHECK_PART=abstract VIEWS_DIR=$$work/$$fault VIEWS_DEF=$(VIEW_LAYOUT_eco)/final.def \
 	      openroad -no_splash -exit checks/views_check.tcl > $$log 2>&1; result=$$?; \
 	  elif [ $$part = models ]; then \
-	    VIEWS_CHECK_PART=models VIEWS_DIR=$$work/$$fault sta -no_splash -exit checks/views_check.tcl > $$log 2>&1; result=$$?; \
+	    VIEWS_CHECK_PART=models VIEWS_DIR=$$work/$$fault VIEWS_LIBS="$(VIEW_LIBS_slow)" sta -no_splash -exit checks/views_check.tcl > $$log 2>&1; result=$$?; \
 	  else \
 	    env $(call view_limits,$(VIEW_LIMITS_eco)) VIEWS_CHECK_PART=timing VIEWS_DIR=$$work/$$fault VIEWS_MODE=func \
 	      VIEWS_CORNER=slow VIEWS_SPEF_CORNER=$(VIEW_SPEF_slow) VIEWS_LIBS="$(VIEW_LIBS_slow)" \
