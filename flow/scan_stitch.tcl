@@ -173,6 +173,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 set tie_master    [$db findMaster $tie_high_master]
 set lockup_master [$db findMaster $scan_lockup_master]
 set gate_master   [$db findMaster $scan_out_gate_master]
+set buffer_master [$db findMaster $scan_out_buffer_master]
 set lockup_count 0
 
 set scan_en_term [$block findBTerm scan_en]
@@ -230,19 +231,30 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
       odb::dbNet_destroy $old_net
     }
   }
+  # Gate and port buffer stand beside the pin, since the gate's output
+  # is constant in functional mode and repair passes over its net.
+  set pin_box [[lindex [$scan_out_term getBPins] 0] getBBox]
+  set core_box [$block getCoreArea]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {max([$core_box yMin], min([$core_box yMax], ([$pin_box yMin] + [$pin_box yMax]) / 2))}]
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
-  lassign [$previous getLocation] x y
-  $gate setLocation $x $y
-  $gate setPlacementStatus PLACED
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  foreach cell [list $gate $buffer] {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
   [$gate findITerm $scan_out_gate_data] connect $shift_net
   [$gate findITerm $scan_out_gate_enable] connect $scan_en_net
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm $scan_out_gate_output] connect $gated_net
+  [$buffer findITerm A] connect $gated_net
   set out_net [$block findNet "scan_out\[$chain\]"]
   if {$out_net ne "NULL"} {
     puts "SCAN FAIL: net scan_out\[$chain\] is still in use after the tie was taken off"
     exit 1
   }
   set out_net [odb::dbNet_create $block "scan_out\[$chain\]"]
-  [$gate findITerm $scan_out_gate_output] connect $out_net
+  [$buffer findITerm X] connect $out_net
   $scan_out_term connect $out_net
   puts "SCAN chain $chain: [llength $chain_members($chain)] flops from [$scan_in_term getName] to [$scan_out_term getName]"
 }

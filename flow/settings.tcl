@@ -105,6 +105,7 @@ set scan_out_gate_master sg13g2_and2_1
 set scan_out_gate_data   A
 set scan_out_gate_enable B
 set scan_out_gate_output X
+set scan_out_buffer_master sg13g2_buf_2
 set scan_column_width    120.0
 
 # ----------------------------------------------------------------
