@@ -37,9 +37,9 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------
 # Each macro's two clock pins get a driver of their own below the pins,
 # fed from a tree net up to three levels above the lane's leaf nets.
-# Feed and driver size are chosen together, so that the pins lead the
-# lane registers by the planned amount at the slow corner. A whole tree
-# level alone is too coarse a step.
+# Feed and driver, a buffer or a delay cell, are chosen together, so that
+# the pins lead the lane registers by the planned amount at the slow
+# corner. A whole tree level alone is too coarse a step.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set scan_masters [dict values $scan_flop_map]

@@ -131,8 +131,9 @@ set cts_max_skew         0.25
 # read-path setup and hold room at the macro inputs. Their drivers aim
 # at the middle of that window.
 set sram_clock_lead      0.4
-set sram_clock_lead_window 0.07
-set sram_clock_drivers   {sg13g2_buf_4 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
+set sram_clock_lead_window 0.05
+set sram_clock_drivers   {sg13g2_buf_4 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16
+                          sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 # Hold into the macros needs this margin at the slow corner.
 set hold_margin          0.1
 
