@@ -87,7 +87,8 @@ LEF pins, sides and layers with the final DEF, links the netlist against the
 kit and macro models, requires an arc on every signal port of each timing
 model, and reads each constraint file on the netlist and parasitics with no
 warning. The port slack under each hand-off file must equal the slack under
-the project constraints within 0.5 ps. ``make views_check_bad`` must see the
+the project constraints within 0.5 ps at every port that case analysis does
+not hold. ``make views_check_bad`` must see the
 check fail on each listed fault in a copy of the flight views.
 
 4 Pins

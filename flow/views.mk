@@ -198,4 +198,5 @@ views_check_bad: views-eco
 	  elif grep -q "^CHECK FAIL: .*$$pattern" $$log; then echo "views check failed $$fault as expected: $$(grep -m1 "^CHECK FAIL: .*$$pattern" $$log)"; \
 	  else echo "views check failed $$fault without the expected message '$$pattern'"; status=1; fi; \
 	done < $(VIEWS_BAD)/faults.txt; \
+	if [ $$status -eq 0 ]; then echo "views check failed every listed fault as expected"; fi; \
 	exit $$status
