@@ -35,8 +35,8 @@ vars = { HOLD_UNCERTAINTY_NS = "0.06", MAX_TRANSITION_NS = "0.9" }
 [frozen]
 start  = "build/ddmc/final.def"
 keep   = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["rebuffer4858", "rebuffer8103", "rebuffer8620", "load_slew12735"]
-reason = "drivers upsized for the 0.9 ns slew limit, moved by legalization alone and less than 5 um, as the ECO's change report lists"
+except = ["rebuffer4857", "rebuffer8620", "rebuffer8709", "rebuffer8870", "load_slew12826"]
+reason = "cells moved by legalization alone, each less than 5 um, to make room for the ECO's resized drivers and hold buffers, as its change report lists"
 
 # ----------------------------------------------------------------
 # Asynchronous inputs and crossings
@@ -58,13 +58,6 @@ scheme = "qualified"
 from   = ["u_stream_fifo.storage"]
 to     = ["u_downlink.dl_data", "u_downlink.dl_first", "u_downlink.dl_last"]
 reason = "FIFO words, read only once the synchronized write pointer shows them written, and held until the read pointer passes them"
-
-[[crossing]]
-scheme = "other"
-from   = ["u_downlink.dl_valid"]
-to     = ["scan_out"]
-modes  = ["func"]
-reason = "the last register of scan chain 7 also drives scan_out[7], which the chip reads only in shift mode"
 
 # ----------------------------------------------------------------
 # Scan
