@@ -44,29 +44,71 @@ early-synth: synth
 # placed design.
 ci:
 	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
-	$(MAKE) place floorplan_check floorplan_check_bad
+	$(MAKE) place floorplan_check floorplan_check_bad floorplan_fit_bad
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/placed.v EQUIV_DIR=$(LAYOUT_DIR)/equiv-placed
 	signoff run $(CONFIG) -j $(JOBS) --early $(LAYOUT_DIR)/placed.def --out $(BUILD)/signoff-early
 
 # ----------------------------------------------------------------
-# Sign-off
+# Own checks
 # ----------------------------------------------------------------
-# The project's own checks of what the sign-off command does not
-# measure, each with the bad case that it must fail
-OWN_CHECKS = floorplan_check floorplan_check_bad scan_shift scan_shift_bad xcheck \
+# What the sign-off command does not measure, on each finished layout,
+# each check with the bad case that it must fail
+OWN_CHECKS = floorplan_check floorplan_check_bad floorplan_fit_bad scan_shift scan_shift_bad xcheck \
              clock_report clock_report_bad hold_share hold_share_bad
 
-.PHONY: own-checks
-own-checks: gds
-	$(MAKE) $(OWN_CHECKS)
+# $(call own_checks,LAYOUT)
+own_checks = $(MAKE) $(OWN_CHECKS) CHECK_LAYOUT=$(1) FLOORPLAN_CHECK_DEF=$(1)/final.def \
+               SCAN_NETLIST=$(1)/final.v SCAN_DIR=$(1)/scan XCHECK_NETLIST=$(1)/final.v SIM_DIR=$(1)/sim
 
-# Both revisions, one whole sign-off at a time
-signoff: gds views
-	status=0; signoff run $(CONFIG) -j $(JOBS) || status=1; $(MAKE) own-checks || status=1; \
-	  $(MAKE) eco-signoff || status=1; exit $$status
+.PHONY: own-checks own-checks-base own-checks-eco
+own-checks: own-checks-base own-checks-eco
+
+own-checks-base: gds
+	$(call own_checks,$(LAYOUT_DIR))
+
+own-checks-eco: eco-gds
+	$(call own_checks,$(ECO_DIR))
+
+# ----------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------
+# Both revisions from synthesis to GDS, one whole sign-off at a time,
+# then the own checks and the equivalence proof of each final netlist.
+# Every step runs, and the target fails if any of them fails.
+SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS   = $(BUILD)/signoff-logs
+
+# $(call signoff_run,CONFIG,NAME)
+signoff_run = mkdir -p $(SIGNOFF_LOGS); set -o pipefail; \
+              signoff run $(1) -j $(JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/$(2).log
+
+signoff:
+	status=0; \
+	$(MAKE) gds || status=1; \
+	{ $(call signoff_run,$(CONFIG),ddmc); } || status=1; \
+	$(MAKE) own-checks-base || status=1; \
+	$(MAKE) equiv-final equiv-bad || status=1; \
+	$(MAKE) eco-gds || status=1; \
+	{ $(call signoff_run,$(ECO_CONFIG),ddmc_eco); } || status=1; \
+	$(MAKE) eco-report || status=1; \
+	$(MAKE) own-checks-eco || status=1; \
+	$(MAKE) equiv-eco || status=1; \
+	$(MAKE) worst-paths || status=1; \
+	$(MAKE) views views_check views_check_bad || status=1; \
+	exit $$status
+
+# The same, with both sign-off runs recorded
+record:
+	$(MAKE) signoff SIGNOFF_FLAGS=--record
 
 signoff-quick: gds
 	signoff run $(CONFIG) -j $(JOBS) --only slack,electrical --out $(BUILD)/signoff-quick
 
-record: gds views
-	status=0; signoff run $(CONFIG) -j $(JOBS) --record || status=1; $(MAKE) own-checks || status=1; exit $$status
+# ----------------------------------------------------------------
+# Worst paths of both revisions
+# ----------------------------------------------------------------
+.PHONY: worst-paths
+worst-paths:
+	python3 runs/worst_paths.py --self-test tests/cases/worst_paths_bad
+	python3 runs/worst_paths.py $(BUILD)/signoff/ddmc --out $(BUILD)/worst-paths/ddmc-worst-paths.txt
+	python3 runs/worst_paths.py $(BUILD)/signoff/ddmc_eco --out $(BUILD)/worst-paths/ddmc_eco-worst-paths.txt

@@ -71,6 +71,7 @@ $(LAYOUT_DIR)/routed.odb: $(LAYOUT_DIR)/route.stamp
 $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/finish.stamp
 	$(call pnr_run,flow/finish.tcl,$(LAYOUT_LOGS)/finish.log)
 
+$(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/placed.v: $(LAYOUT_DIR)/placed.odb ;
 $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb
 
 floorplan: $(LAYOUT_DIR)/floorplan.odb
@@ -103,8 +104,10 @@ $(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/placed.odb flow/image.tcl
 
 placed_image: $(LAYOUT_DIR)/placed.png
 
-floorplan_check: $(LAYOUT_DIR)/placed.odb
-	CHECK_DEF=$(LAYOUT_DIR)/placed.def CHECK_SETTINGS=flow/settings.tcl \
+FLOORPLAN_CHECK_DEF ?= $(LAYOUT_DIR)/placed.def
+
+floorplan_check: $(FLOORPLAN_CHECK_DEF)
+	CHECK_DEF=$(FLOORPLAN_CHECK_DEF) CHECK_SETTINGS=flow/settings.tcl \
 	  openroad -no_splash -exit checks/floorplan_check.tcl
 
 # The bad case must fail, and on each rule that it breaks
@@ -143,7 +146,7 @@ clock_report: $(CHECK_LAYOUT)/final.def
 	done
 
 # A lead of at least 0.6 ns is beyond this layout, so the check must fail
-clock_report_bad: $(LAYOUT_DIR)/final.def
+clock_report_bad: $(CHECK_LAYOUT)/final.def
 	@mkdir -p $(CHECK_LOGS)
 	@if CLOCK_CORNER=slow CLOCK_DEF=$< CLOCK_WORK=$(CHECK_LOGS) CLOCK_LEAD_MIN=0.6 CLOCK_LEAD_MAX=0.8 \
 	  openroad -no_splash -threads $(PNR_THREADS) -exit checks/clock_report.tcl > $(CHECK_LOGS)/clock_report_bad.log 2>&1; then \
@@ -151,13 +154,13 @@ clock_report_bad: $(LAYOUT_DIR)/final.def
 	@grep '^CHECK FAIL: .* macro clock pins lead' $(CHECK_LOGS)/clock_report_bad.log
 	@echo "clock report failed the bad bound as expected"
 
-hold_share: $(LAYOUT_DIR)/final.def
+hold_share: $(CHECK_LAYOUT)/final.def
 	@mkdir -p $(CHECK_LOGS)
 	set -o pipefail; HOLD_DEF=$< openroad -no_splash -exit checks/hold_share.tcl 2>&1 \
 	  | tee $(CHECK_LOGS)/hold_share.log | grep -v '^\[INFO\|^read'
 
 # A cap of 0.1 % is below this layout's share, so the check must fail
-hold_share_bad: $(LAYOUT_DIR)/final.def
+hold_share_bad: $(CHECK_LAYOUT)/final.def
 	@mkdir -p $(CHECK_LOGS)
 	@if HOLD_DEF=$< HOLD_CAP_PCT=0.1 openroad -no_splash -exit checks/hold_share.tcl > $(CHECK_LOGS)/hold_share_bad.log 2>&1; then \
 	  echo "hold share check passed a cap below the layout's share"; exit 1; fi
