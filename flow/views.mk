@@ -58,6 +58,12 @@ view_limits = $(call view_parsed,$(shell python3 -c 'import sys, tomllib; \
   print("VIEWS_HOLD_UNCERTAINTY=%s VIEWS_SETUP_UNCERTAINTY=%s" % tuple(clock["uncertainty_ns"]), \
         "VIEWS_MAX_TRANSITION=%s" % timing["max_slew_ns"], "ok")' $(1)),$(1))
 
+# The DEF that a sign-off configuration names, its variables filled in
+# $(call view_signed_def,CONFIG)
+view_signed_def = $(call view_parsed,$(shell python3 -c 'import sys, tomllib; \
+  config = tomllib.load(open(sys.argv[1], "rb")); path = config["files"]["def"]; \
+  [path := path.replace("$$" + k, v) for k, v in config.get("vars", {}).items()]; print(path, "ok")' $(1)),$(1))
+
 view_parsed = $(if $(filter ok,$(lastword $(1))),$(filter-out ok,$(1)),$(error $(2) gives no values))
 
 # ----------------------------------------------------------------
@@ -106,9 +112,11 @@ $(3)/hold_share.rpt: $(2)/final.def checks/hold_share.tcl
 	  | tee $(4)/hold_share.log | grep -v '^\[INFO\|^read' > $$@.new
 	mv $$@.new $$@
 
-$(3)/signoff_report.json $(3)/signoff_summary.txt &: $(VIEW_REPORT_$(1))/report.json $(2)/final.def flow/views.tcl
+$(3)/signoff_report.json $(3)/signoff_summary.txt &: $(VIEW_REPORT_$(1))/report.json $(2)/final.def flow/views.tcl \
+                                                    $(VIEW_CONFIG_$(1))
 	@mkdir -p $(3)
-	VIEW_STEP=summary VIEW_LAYOUT=$(2) VIEW_DIR=$(3) VIEW_REPORT=$$< tclsh flow/views.tcl
+	VIEW_STEP=summary VIEW_LAYOUT=$(2) VIEW_DIR=$(3) VIEW_REPORT=$$< \
+	  VIEW_SIGNED_DEF=$$(call view_signed_def,$(VIEW_CONFIG_$(1))) tclsh flow/views.tcl
 
 $(3)/README.txt: $$(VIEW_FILES_$(1)) flow/views.tcl
 	VIEW_STEP=manifest VIEW_REVISION=$(1) VIEW_LAYOUT=$(2) VIEW_DIR=$(3) VIEW_CONFIG=$(VIEW_CONFIG_$(1)) \

@@ -65,8 +65,9 @@ if {$step eq "model"} {
 # ----------------------------------------------------------------
 # Sign-off report and its summary
 # ----------------------------------------------------------------
-# The report must be of this very layout: its inputs must hold the
-# final DEF of the folder, or the views would carry another run.
+# The report must be of this very layout: the DEF that its
+# configuration names must have had the hash of the folder's final DEF,
+# or the views would carry another run.
 if {$step eq "summary"} {
   package require json
   set report_file $::env(VIEW_REPORT)
@@ -80,18 +81,16 @@ if {$step eq "summary"} {
   }
 
   set def_hash [sha256 $layout_dir/final.def]
-  set def_key ""
-  dict for {input hash} [dict get $report inputs] {
-    if {$hash eq $def_hash} {
-      set def_key $input
-    }
+  set def_key  $::env(VIEW_SIGNED_DEF)
+  if {![dict exists $report inputs $def_key]} {
+    views_fail "$report_file lists no input $def_key"
   }
-  if {$def_key eq ""} {
-    views_fail "$report_file was not run on $layout_dir/final.def (sha256 $def_hash)"
+  if {[dict get $report inputs $def_key] ne $def_hash} {
+    views_fail "$report_file was run on another $def_key than $layout_dir/final.def (sha256 $def_hash)"
   }
   set gds_note "not among the report's inputs"
   dict for {input hash} [dict get $report inputs] {
-    if {[string match *final.gds $input]} {
+    if {$input eq "[file rootname $def_key].gds"} {
       set gds_note [expr {$hash eq [sha256 $layout_dir/final.gds] ? "the same file" : "a merge of the same DEF, not byte-equal"}]
     }
   }
