@@ -67,9 +67,11 @@ File                       Contents
 
 Each timing model is written in a session with only its own corner loaded,
 from the functional constraints without the port driving cells. The platform
-has one set of extraction rules, so both SPEF files hold the same extraction,
-and the corners differ by the scaling that the timer applies. The typical
-corner reads the slow file.
+has one set of extraction rules, so both SPEF files hold the same nominal
+extraction, and the corners differ only in their cell models. The typical
+corner reads the slow file. The sign-off extracted its own parasitics for
+each corner, so its slack can differ slightly from a timer that reads these
+files.
 
 The constraints stand alone. They source no file and call no procedure, and
 every port delay is a number counted from the block's clock port. The project
@@ -88,8 +90,8 @@ kit and macro models, requires an arc on every signal port of each timing
 model, and reads each constraint file on the netlist and parasitics with no
 warning. The port slack under each hand-off file must equal the slack under
 the project constraints within 0.5 ps at every port that case analysis does
-not hold. ``make views_check_bad`` must see the
-check fail on each listed fault in a copy of the flight views.
+not hold. ``make views_check_bad`` must see the check fail on each listed
+fault in a copy of the flight views.
 
 4 Pins
 ======
@@ -127,8 +129,8 @@ map stream  ``dl_valid``      ``dl_first``, ``dl_last``, ``dl_ready``, ``dl_data
 ==========  ================  ==========================================================  ====================
 
 The south edge holds the core clock and reset near its middle, and the
-downlink clock, its reset and the test pins below the east region, as listed
-below from west to east.
+downlink clock, its reset and the test pins further east, as listed below
+from west to east.
 
 =========================================  =====================
 Pins, west to east                         x (um)
@@ -136,8 +138,7 @@ Pins, west to east                         x (um)
 ``rst_core_n``, ``clk_core``               1,560.00 to 1,561.92
 ``clk_dl``, ``rst_dl_n``                   2,614.56 to 2,616.48
 ``scan_en``, ``test_mode``                 2,618.40 to 2,620.32
-``scan_in[0]``, ``scan_out[0]`` to
-``scan_in[7]``, ``scan_out[7]``, paired    2,622.24 to 2,651.04
+``scan_in[i]``, ``scan_out[i]``, i = 0..7  2,622.24 to 2,651.04
 =========================================  =====================
 
 5 Supplies and IR drop

@@ -128,7 +128,7 @@ if {$step eq "manifest"} {
     ddmc.gds             "layout, cells and macros merged" \
     ddmc.lef             "abstract: pins, obstructions and the TopMetal1 supply pins" \
     ddmc.v               "final netlist, fill cells left out" \
-    ddmc_slow.spef       "parasitics for the slow corner" \
+    ddmc_slow.spef       "parasitics for the slow and typical corners" \
     ddmc_fast.spef       "parasitics for the fast corner, the same extraction as the slow file" \
     ddmc_slow.lib        "timing model at 1.08 V and 125 C" \
     ddmc_typ.lib         "timing model at 1.20 V and 25 C" \
@@ -153,11 +153,12 @@ if {$step eq "manifest"} {
   puts $stream "ddmc hand-off views, $revision_text"
   puts $stream ""
   puts $stream "Made by make views-$revision from $layout_dir at commit $commit."
-  puts $stream "The slow and fast SPEF files are one extraction with the platform's"
-  puts $stream "only rules; a timer scales it by corner. Each timing model was"
-  puts $stream "written in a session with its own corner alone. The constraints"
-  puts $stream "stand alone: port delays are plain numbers counted from the clock"
-  puts $stream "ports, so each corner has its own file."
+  puts $stream "The slow and fast SPEF files are one nominal extraction, since the"
+  puts $stream "platform has only one set of rules, and the corners differ only in"
+  puts $stream "their cell models. Each timing model was written in a session with"
+  puts $stream "its own corner alone. The constraints stand alone. Their port delays"
+  puts $stream "are plain numbers counted from the clock ports, so each corner has"
+  puts $stream "its own file."
   puts $stream ""
   foreach path [glob -nocomplain -directory $view_dir *] {
     set file [file tail $path]
