@@ -109,6 +109,7 @@ signoff-quick: gds
 # ----------------------------------------------------------------
 .PHONY: worst-paths
 worst-paths:
+	mkdir -p $(BUILD)/worst-paths
 	python3 runs/worst_paths.py --self-test tests/cases/worst_paths_bad
 	python3 runs/worst_paths.py $(BUILD)/signoff/ddmc --out $(BUILD)/worst-paths/ddmc-worst-paths.txt
 	python3 runs/worst_paths.py $(BUILD)/signoff/ddmc_eco --out $(BUILD)/worst-paths/ddmc_eco-worst-paths.txt
