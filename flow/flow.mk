@@ -32,7 +32,7 @@ ROUTE_INPUTS     = flow/route.tcl flow/libraries.tcl flow/settings.tcl flow/read
 FINISH_INPUTS    = flow/finish.tcl flow/libraries.tcl flow/settings.tcl flow/read_constraints.tcl \
                    $(LAYOUT_SDC) $(LAYOUT_DIR)/routed.odb
 
-.PHONY: floorplan place cts route finish gds placed_image floorplan_check floorplan_check_bad floorplan_fit_bad layout_stamps_force \
+.PHONY: floorplan place cts route finish gds placed_image final_image floorplan_check floorplan_check_bad floorplan_fit_bad layout_stamps_force \
         clock_report clock_report_bad hold_share hold_share_bad
 .DELETE_ON_ERROR:
 
@@ -103,6 +103,12 @@ $(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/placed.odb flow/image.tcl
 	  IMAGE_RESOLUTION=2.0 openroad -no_splash -exit flow/image.tcl > $(LAYOUT_LOGS)/placed_image.log 2>&1
 
 placed_image: $(LAYOUT_DIR)/placed.png
+
+$(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(LAYOUT_DIR)/final.def IMAGE_PNG=$(abspath $@) \
+	  IMAGE_RESOLUTION=2.0 openroad -no_splash -exit flow/image.tcl > $(LAYOUT_LOGS)/final_image.log 2>&1
+
+final_image: $(LAYOUT_DIR)/final.png
 
 FLOORPLAN_CHECK_DEF ?= $(LAYOUT_DIR)/placed.def
 
