@@ -15,6 +15,8 @@ r02    five-channel netlist, placement     placement  +1.084    0         n/a   
 r03    first route and whole sign-off      sign-off   +1.420    0         +0.005    0         0    844,462
 r04    base revision, rebuilt after C1     sign-off   +1.258    0         +0.058    0         0    858,061
 r05    late change, timing ECO             sign-off   +1.258    0         +0.068    0         0    859,334
+r06    closure, base revision              sign-off   +1.329    0         +0.068    0         0    844,714
+r06    closure, flight revision            sign-off   +1.330    0         +0.092    0         0    846,454
 =====  ==================================  =========  ========  ========  ========  ========  ===  ==============
 
 The synthesis slack of r01 is the synthesis tool's own layout estimate for

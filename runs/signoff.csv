@@ -3,33 +3,33 @@ ddmc,bench_bins_lost,0
 ddmc,bench_bins_per_cycle,1
 ddmc,bench_cycles,62192
 ddmc,bench_window_latency_cycles,10
-ddmc,cell_area_um2,858061
+ddmc,cell_area_um2,844714
 ddmc,core_area_um2,4.43651e+06
 ddmc,die_area_um2,4.52776e+06
-ddmc,excepted_endpoints,170
+ddmc,excepted_endpoints,168
 ddmc,exceptions,10
-ddmc,hold_slack_ns,0.058084
+ddmc,hold_slack_ns,0.067604
 ddmc,max_delays_ns,8.695
 ddmc,period_ns,8.695
-ddmc,power_mw,72.671
-ddmc,setup_slack_ns,1.25805
+ddmc,power_mw,72.4411
+ddmc,setup_slack_ns,1.32872
 ddmc,synth_cells,35397
-ddmc,timed_endpoints,47768
-ddmc,wire_length_um,3.10921e+06
+ddmc,timed_endpoints,47760
+ddmc,wire_length_um,3.10349e+06
 ddmc_eco,bench_bins_lost,0
 ddmc_eco,bench_bins_per_cycle,1
 ddmc_eco,bench_cycles,62192
 ddmc_eco,bench_window_latency_cycles,10
-ddmc_eco,cell_area_um2,859334
+ddmc_eco,cell_area_um2,846454
 ddmc_eco,core_area_um2,4.43651e+06
 ddmc_eco,die_area_um2,4.52776e+06
-ddmc_eco,excepted_endpoints,170
+ddmc_eco,excepted_endpoints,168
 ddmc_eco,exceptions,10
-ddmc_eco,hold_slack_ns,0.068192
+ddmc_eco,hold_slack_ns,0.0915
 ddmc_eco,max_delays_ns,8.695
 ddmc_eco,period_ns,8.695
-ddmc_eco,power_mw,72.685
-ddmc_eco,setup_slack_ns,1.25818
+ddmc_eco,power_mw,72.4832
+ddmc_eco,setup_slack_ns,1.33016
 ddmc_eco,synth_cells,35397
-ddmc_eco,timed_endpoints,47768
-ddmc_eco,wire_length_um,3.09326e+06
+ddmc_eco,timed_endpoints,47760
+ddmc_eco,wire_length_um,3.0938e+06
