@@ -176,3 +176,76 @@ testbench (``tb/``), and its result is in the run records.
      - minor
      - Stated in the interface specification.
      - not tested: the bench releases resets away from the clock edge
+
+Hand-off review
+===============
+
+A review of the sign-off results and the hand-off views of both revisions
+found F1 to F8 below. Each is closed in the project's files, and the run that
+covers it is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - The floorplan derived the outline from each netlist's cell area, so any
+       netlist change moved the frozen die.
+     - serious
+     - Die and core are layout settings at the frozen values. The floorplan
+       stops, and the floorplan check fails, when the netlist no longer fits
+       53 +/- 2% utilization in that outline.
+     - floorplan check and its two bad cases, run r06
+   * - F2
+     - The hand-off SDC sourced the sign-off's procedures from a path on
+       this machine, which the chip's tools do not have.
+     - serious
+     - The hand-off SDC is written with port delays as numbers counted from
+       the final layout's mean clock arrival, and keeps every exception with
+       its reason. The project's constraints are unchanged.
+     - view read-back check, run r06
+   * - F3
+     - The sign-off's own RTL comparison rests 89 of 26,985 compare points on
+       random cycles, and the final netlists had no full proof.
+     - serious
+     - Both final netlists are proved equal to the frozen RTL by the
+       equivalence checker in ``make signoff``. An undecided point fails.
+     - equivalence proofs of both revisions, run r06
+   * - F4
+     - The own checks ran on the base layout only.
+     - serious
+     - ``make signoff`` runs the floorplan check, scan trace and shift, the
+       four-state run, the clock report and the hold-buffer share on both
+       layouts, each with its bad case.
+     - own checks of both revisions, run r06
+   * - F5
+     - The hand-off folder held the base revision's views only, without the
+       sign-off report or the ECO's change report.
+     - serious
+     - ``make views`` builds a folder for each revision with GDS, LEF,
+       Liberty at three corners, netlist, SPEF, SDC and the reports.
+     - run r06
+   * - F6
+     - No check read the views back as the chip's tools would.
+     - minor
+     - An own check reads each revision's views in a fresh session and fails
+       on a bad view.
+     - view read-back check and its bad views, run r06
+   * - F7
+     - The README did not say which checks were left out (the DRC density
+       rules) or that both SPEF corners come from one extraction.
+     - minor
+     - The README states both, and which commit its figures come from.
+     - none needed
+   * - F8
+     - The run records gave only the worst slack of each revision, not the
+       paths behind it.
+     - minor
+     - Each revision's record has the five worst setup and hold paths per
+       mode and corner, with what limits them.
+     - worst-path excerpts, run r06

@@ -28,9 +28,9 @@ layout                     routed base database            base database with th
 hold uncertainty           40 ps                           60 ps
 maximum transition         1.2 ns                          0.9 ns
 setup uncertainty          0.26 ns                         0.26 ns
-sign-off                   SIGNOFF PASS (run r04)          SIGNOFF PASS (run r05)
-placed instances           46,757 (run r04)                46,907 (run r05)
-hold buffer share          0.83 % of cell area (run r04)   0.95 % of cell area (run r05)
+sign-off                   SIGNOFF PASS (run r06)          SIGNOFF PASS (run r06)
+placed instances           45,311 (run r06)                45,536 (run r06)
+hold buffer share          0.51 % of cell area (run r06)   0.70 % of cell area (run r06)
 =========================  ==============================  ===============================
 
 Every hand-off file differs between the revisions except the pin geometry.
@@ -101,7 +101,7 @@ south edge are Metal2 at a pitch of 1.92 um. Every lane keeps its pins
 together, lane 0 at the north end, and each bus runs from its most
 significant bit at the north to its least significant bit at the south. The
 west edge holds the correlator lanes in the order below. Positions are pin
-centres above the south edge, from the layout of run r04, and the flight
+centres above the south edge, from the layout of run r06, and the flight
 revision has the same pins.
 
 =====  ================  ==========================  ====================
@@ -151,10 +151,10 @@ stripes at the supply over their whole length, so its figures leave out the
 chip's grid. The figures are listed below.
 
 =======  =========================  =========================
-Rail     Base (run r04)             Flight (run r05)
+Rail     Base (run r06)             Flight (run r06)
 =======  =========================  =========================
-VDD      0.025 % (0.302 mV)         0.025 % (0.297 mV)
-VSS      0.042 % (0.500 mV)         0.042 % (0.501 mV)
+VDD      0.028 % (0.341 mV)         0.028 % (0.341 mV)
+VSS      0.052 % (0.619 mV)         0.052 % (0.619 mV)
 =======  =========================  =========================
 
 The drops of the block and of the chip add. The chip's grid must therefore
@@ -165,7 +165,7 @@ each rail.
 ==============
 
 The block's GDS contains standard cell fill but no metal or active fill. Its
-sign-off DRC did not check density (runs r04 and r05). Density checks and
+sign-off DRC did not check density (run r06). Density checks and
 fill over the block are left to the chip's own fill run.
 
 7 Clocks, resets and test mode
@@ -175,16 +175,17 @@ fill over the block are left to the chip's own fill run.
 asynchronous to each other, and each crossing inside the block passes a
 synchronizer or the crossing FIFO. The timing models carry the block's clock
 insertion delay. The arrivals at the reference registers of the hand-off
-constraints are listed below for the layouts of runs r04 and r05.
+constraints are listed below for the layouts of run r06.
 
 =======  ==================  =====================  =====================
 Corner   Clock               Base, early to late    Flight, early to late
 =======  ==================  =====================  =====================
-slow     ``clk_core``        1.481 to 1.637 ns      1.477 to 1.632 ns
-slow     ``clk_dl``          0.497 to 0.550 ns      0.497 to 0.550 ns
-typical  ``clk_core``        0.965 to 1.067 ns      0.962 to 1.064 ns
-fast     ``clk_core``        0.670 to 0.740 ns      0.668 to 0.738 ns
-fast     ``clk_dl``          0.213 to 0.236 ns      0.213 to 0.236 ns
+slow     ``clk_core``        1.563 to 1.728 ns      1.563 to 1.727 ns
+slow     ``clk_dl``          0.453 to 0.500 ns      0.453 to 0.500 ns
+typical  ``clk_core``        1.006 to 1.112 ns      1.006 to 1.111 ns
+typical  ``clk_dl``          0.289 to 0.319 ns      0.289 to 0.319 ns
+fast     ``clk_core``        0.685 to 0.757 ns      0.684 to 0.757 ns
+fast     ``clk_dl``          0.195 to 0.216 ns      0.195 to 0.216 ns
 =======  ==================  =====================  =====================
 
 The block has its own reset synchronizers, so ``rst_core_n`` and
@@ -240,23 +241,23 @@ hold check.
 =============
 
 The ECO of the flight revision repaired hold at 60 ps uncertainty and
-transition at 0.9 ns on the routed base database. Its change report (run r05)
+transition at 0.9 ns on the routed base database. Its change report (run r06)
 gives the counts below against the caps of the late change.
 
 ======================================  ===========  ============
 Figure                                  Value        Cap
 ======================================  ===========  ============
-base instances                          46,767
-cells added                             150
-cells resized                           70
+base instances                          45,321
+cells added                             225
+cells resized                           56
 cells removed                           0
-added or resized                        0.47 %       3 %
-cells moved                             4
+added or resized                        0.62 %       3 %
+cells moved                             5
 largest move                            3.81 um      5 um
-nets rerouted                           138
-hold buffers, share of cell area        0.95 %       8 %
+nets rerouted                           109
+hold buffers, share of cell area        0.70 %       8 %
 ======================================  ===========  ============
 
-The four moved cells were moved by legalization alone. The sign-off of run
-r05 found the logic, ports, pins, pin order, outline, clock tree and
+The five moved cells were moved by legalization alone. The sign-off of run
+r06 found the logic, ports, pins, pin order, outline, clock tree and
 placement of the base revision unchanged apart from those cells.
