@@ -169,4 +169,10 @@ platform's only rules.
 6 Second run
 ============
 
-@R07@
+The whole ``make record`` was run again as r07 from an empty ``build/`` on
+the files of commit 82f95fc, which differ from those of r06 only in the
+worst-path target and the emptied pending list. It took 91 minutes and ended
+with exit 0. Both verdicts were the same as above, every own check and both
+proofs passed again, and the final DEF and netlists of both revisions were
+byte-equal to those of r06, so every figure of this record holds for r07.
+``runs/signoff.csv`` was recorded again with the same values.

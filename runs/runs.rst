@@ -17,6 +17,7 @@ r04    base revision, rebuilt after C1     sign-off   +1.258    0         +0.058
 r05    late change, timing ECO             sign-off   +1.258    0         +0.068    0         0    859,334
 r06    closure, base revision              sign-off   +1.329    0         +0.068    0         0    844,714
 r06    closure, flight revision            sign-off   +1.330    0         +0.092    0         0    846,454
+r07    r06 again, from an empty build      sign-off   +1.329    0         +0.068    0         0    844,714
 =====  ==================================  =========  ========  ========  ========  ========  ===  ==============
 
 The synthesis slack of r01 is the synthesis tool's own layout estimate for
