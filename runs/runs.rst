@@ -18,8 +18,12 @@ r05    late change, timing ECO             sign-off   +1.258    0         +0.068
 r06    closure, base revision              sign-off   +1.329    0         +0.068    0         0    844,714
 r06    closure, flight revision            sign-off   +1.330    0         +0.092    0         0    846,454
 r07    r06 again, from an empty build      sign-off   +1.329    0         +0.068    0         0    844,714
+r08    release runs of both revisions      release    +1.329    0         +0.068    0         0    844,714
 =====  ==================================  =========  ========  ========  ========  ========  ===  ==============
 
 The synthesis slack of r01 is the synthesis tool's own layout estimate for
 five channels. Cell areas leave out macros, fill and taps. The placed area of
-r02 is the layout report's design area less the macros.
+r02 is the layout report's design area less the macros. The rows of r07 and
+r08 give the base revision; their flight figures equal those of r06. Runs r07
+and r08 are described in the record of r06 and in the release notes, and
+their sign-off verdicts are in ``excerpts/``.
