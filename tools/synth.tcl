@@ -8,6 +8,7 @@ set settings [dict create \
     SDC          [expr {[info exists ::env(SYNTH_SDC)]    ? $::env(SYNTH_SDC)    : "constraints/ddmc_func.sdc"}] \
     OUT          [expr {[info exists ::env(SYNTH_OUT)]    ? $::env(SYNTH_OUT)    : "build/ddmc/synth"}] \
     NUM_CHANNELS [expr {[info exists ::env(NUM_CHANNELS)] ? $::env(NUM_CHANNELS) : ""}] \
+    DEFINES      [expr {[info exists ::env(SYNTH_DEFINES)] ? $::env(SYNTH_DEFINES) : ""}] \
     THREADS      [expr {[info exists ::env(SYNTH_THREADS)] ? $::env(SYNTH_THREADS) : 4}]]
 foreach word $argv {
     if {![regexp {^([A-Z_]+)=(.*)$} $word -> name value] || ![dict exists $settings $name]} {
@@ -53,11 +54,10 @@ set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 # ----------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------
-if {$NUM_CHANNELS ne ""} {
-    read_rtl -top ddmc -parameter NUM_CHANNELS=$NUM_CHANNELS {*}$FILES
-} else {
-    read_rtl -top ddmc {*}$FILES
-}
+set read_options {}
+foreach define $DEFINES { lappend read_options -define $define }
+if {$NUM_CHANNELS ne ""} { lappend read_options -parameter NUM_CHANNELS=$NUM_CHANNELS }
+read_rtl -top ddmc {*}$read_options {*}$FILES
 
 set_reset_inputs {rst_core_n rst_dl_n}
 

@@ -11,11 +11,18 @@ GATESYN ?= gatesyn
 POPPY   ?= poppy
 EQCHECK ?= eqcheck
 
-design_field = $(shell python3 -c 'import json; v = json.load(open("design.json"))$(1); print(v if isinstance(v, str) else " ".join(v))' 2>/dev/null)
+# The block under work: ddmc (release 1.0) or its six-channel derivative ddmc6
+BLOCK            ?= ddmc
+DESIGN_JSON_ddmc  = design.json
+DESIGN_JSON_ddmc6 = design6.json
+DESIGN_JSON      ?= $(DESIGN_JSON_$(BLOCK))
+
+design_field = $(shell python3 -c 'import json; v = json.load(open("$(DESIGN_JSON)"))$(1); print(v if isinstance(v, str) else " ".join(v))' 2>/dev/null)
 
 RTL_FILES   ?= $(or $(call design_field,["files"]),$(sort $(wildcard rtl/*.sv)))
 BENCH_FILES ?= $(call design_field,["bench"]["files"])
 BENCH_TOP   ?= $(call design_field,["bench"]["top"])
+RTL_DEFINES ?= $(call design_field,.get("defines") or [])
 
 STD_LIB  = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIB = $(SRAM_KIT)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
@@ -26,7 +33,7 @@ SRAM_LIB = $(SRAM_KIT)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 # NUM_CHANNELS overrides the RTL's default only for the channel-count study
 NUM_CHANNELS ?=
 SYNTH_SDC    ?= constraints/ddmc_func.sdc
-SYNTH_DIR    ?= $(BUILD)/ddmc/synth
+SYNTH_DIR    ?= $(BUILD)/$(BLOCK)/synth
 
 .PHONY: synth
 synth: $(SYNTH_DIR)/ddmc.v
@@ -37,7 +44,7 @@ SYNTH_STAMP  = $(SYNTH_DIR).stamp
 
 $(SYNTH_STAMP): synth_stamp_force $(SYNTH_INPUTS)
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(SYNTH_INPUTS); echo "NUM_CHANNELS=$(NUM_CHANNELS)"; } | sha256sum > $@.new
+	@{ sha256sum $(SYNTH_INPUTS); echo "NUM_CHANNELS=$(NUM_CHANNELS)"; $(if $(RTL_DEFINES),echo "DEFINES=$(RTL_DEFINES)";) } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: synthesis"; fi
 
 .PHONY: synth_stamp_force
@@ -48,17 +55,17 @@ $(SYNTH_DIR)/ddmc.v: $(SYNTH_STAMP)
 	mkdir -p $(SYNTH_DIR)
 	$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl \
 	    FILES="$(RTL_FILES)" SDC=$(SYNTH_SDC) OUT=$(SYNTH_DIR) THREADS=$(THREADS) \
-	    $(if $(NUM_CHANNELS),NUM_CHANNELS=$(NUM_CHANNELS)) \
+	    $(if $(NUM_CHANNELS),NUM_CHANNELS=$(NUM_CHANNELS)) $(if $(RTL_DEFINES),DEFINES="$(RTL_DEFINES)") \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001|logic_cells' $(SYNTH_DIR)/synth.log
 
 # ----------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------
-SIM_DIR      ?= $(BUILD)/ddmc/sim
+SIM_DIR      ?= $(BUILD)/$(BLOCK)/sim
 SIM_SEED     ?= 1
 SIM_PLUSARGS ?= +test=workload
-SIM_MODELS    = -DFUNCTIONAL \
+SIM_MODELS    = -DFUNCTIONAL $(addprefix -D,$(RTL_DEFINES)) \
                 $(SRAM_KIT)/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
                 $(SRAM_KIT)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                 $(PLATFORM)/verilog/sg13g2_stdcell.v
@@ -101,7 +108,7 @@ xcheck-gates:
 # EQUIV_NETLIST is any netlist of the block, synthesized or laid out
 EQUIV_NETLIST ?= $(SYNTH_DIR)/ddmc.v
 EQUIV_HINTS   ?= $(SYNTH_DIR)/stages
-EQUIV_DIR     ?= $(BUILD)/ddmc/equiv
+EQUIV_DIR     ?= $(BUILD)/$(BLOCK)/equiv
 EQUIV_WALL_S  ?= 3600
 EQUIV_EXPECT_FAILURE ?=
 
@@ -115,7 +122,7 @@ equiv: $(EQUIV_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/ref $(EQUIV_DIR)/net
 	$(GATESYN) ref --top ddmc --lib $(STD_LIB) --lib $(SRAM_LIB) --remove-port scan_out \
-	    --findings $(EQUIV_DIR)/ref/findings.txt -o $(EQUIV_DIR)/ref/ddmc.v $(RTL_FILES) \
+	    --findings $(EQUIV_DIR)/ref/findings.txt -o $(EQUIV_DIR)/ref/ddmc.v $(addprefix -D,$(RTL_DEFINES)) $(RTL_FILES) \
 	    > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	cat $(EQUIV_DIR)/ref/findings.txt
 	python3 tools/equiv_netlist.py $(EQUIV_NETLIST) $(EQUIV_DIR)/net/ddmc.v --top ddmc \
