@@ -4,8 +4,9 @@
 
 SHELL   := /bin/bash
 BUILD   ?= build
-DESIGN  := ddmc
-CONFIG  := signoff/$(DESIGN).toml
+# BLOCK=ddmc6 selects the six-channel derivative
+BLOCK   ?= ddmc
+CONFIG  := signoff/$(BLOCK).toml
 JOBS    ?= 8
 
 include tools/tools.mk
@@ -34,7 +35,7 @@ mutants:
 	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff-mutants
 
 early-synth: synth
-	signoff run $(CONFIG) -j $(JOBS) --early $(SYNTH_DIR)/ddmc.v --out $(BUILD)/signoff-early-synth
+	signoff run $(CONFIG) -j $(JOBS) --early $(SYNTH_DIR)/ddmc.v --out $(BUILD)/signoff-early-synth-$(BLOCK)
 
 # ----------------------------------------------------------------
 # Continuous integration
@@ -85,11 +86,11 @@ signoff_run = mkdir -p $(SIGNOFF_LOGS); set -o pipefail; \
 signoff:
 	status=0; \
 	$(MAKE) gds || status=1; \
-	{ $(call signoff_run,$(CONFIG),ddmc); } || status=1; \
+	{ $(call signoff_run,$(CONFIG),$(BLOCK)); } || status=1; \
 	$(MAKE) own-checks-base || status=1; \
 	$(MAKE) equiv-final equiv-bad || status=1; \
 	$(MAKE) eco-gds || status=1; \
-	{ $(call signoff_run,$(ECO_CONFIG),ddmc_eco); } || status=1; \
+	{ $(call signoff_run,$(ECO_CONFIG),$(BLOCK)_eco); } || status=1; \
 	$(MAKE) eco-report || status=1; \
 	$(MAKE) own-checks-eco || status=1; \
 	$(MAKE) equiv-eco || status=1; \
@@ -101,6 +102,14 @@ signoff:
 record:
 	$(MAKE) signoff SIGNOFF_FLAGS=--record
 
+# Both revisions of the six-channel derivative
+.PHONY: signoff-ddmc6 record-ddmc6
+signoff-ddmc6:
+	$(MAKE) signoff BLOCK=ddmc6
+
+record-ddmc6:
+	$(MAKE) signoff BLOCK=ddmc6 SIGNOFF_FLAGS=--record
+
 signoff-quick: gds
 	signoff run $(CONFIG) -j $(JOBS) --only slack,electrical --out $(BUILD)/signoff-quick
 
@@ -111,5 +120,5 @@ signoff-quick: gds
 worst-paths:
 	mkdir -p $(BUILD)/worst-paths
 	python3 runs/worst_paths.py --self-test tests/cases/worst_paths_bad
-	python3 runs/worst_paths.py $(BUILD)/signoff/ddmc --out $(BUILD)/worst-paths/ddmc-worst-paths.txt
-	python3 runs/worst_paths.py $(BUILD)/signoff/ddmc_eco --out $(BUILD)/worst-paths/ddmc_eco-worst-paths.txt
+	python3 runs/worst_paths.py $(BUILD)/signoff/$(BLOCK) --out $(BUILD)/worst-paths/$(BLOCK)-worst-paths.txt
+	python3 runs/worst_paths.py $(BUILD)/signoff/$(BLOCK)_eco --out $(BUILD)/worst-paths/$(BLOCK)_eco-worst-paths.txt

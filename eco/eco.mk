@@ -2,10 +2,10 @@
 # eco.mk  Late change ECO on the routed base layout
 # ----------------------------------------------------------------
 
-ECO_DIR     ?= build/ddmc-eco
+ECO_DIR     ?= build/$(BLOCK)-eco
 ECO_LOGS     = $(ECO_DIR)/logs
-ECO_CONFIG   = signoff/ddmc_eco.toml
-ECO_INPUTS   = eco/eco.tcl flow/libraries.tcl flow/settings.tcl flow/read_constraints.tcl \
+ECO_CONFIG   = signoff/$(BLOCK)_eco.toml
+ECO_INPUTS   = eco/eco.tcl flow/libraries.tcl flow/settings.tcl $(BLOCK_SETTINGS) flow/read_constraints.tcl \
                $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(LAYOUT_DIR)/final.odb
 
 .PHONY: eco eco-gds eco-report eco-signoff eco-signoff-quick
@@ -41,7 +41,7 @@ eco-report: $(ECO_DIR)/final.def
 	  | tee $(ECO_LOGS)/hold_share.log | grep -v '^\[INFO\|^read'
 
 eco-signoff-quick: $(ECO_DIR)/final.gds
-	signoff run $(ECO_CONFIG) -j $(JOBS) --only slack,electrical,frozen --out $(BUILD)/signoff-eco-quick
+	signoff run $(ECO_CONFIG) -j $(JOBS) --only slack,electrical,frozen --out $(BUILD)/signoff-eco-quick-$(BLOCK)
 
 eco-signoff: $(ECO_DIR)/final.gds
 	status=0; signoff run $(ECO_CONFIG) -j $(JOBS) || status=1; $(MAKE) eco-report || status=1; exit $$status

@@ -2,8 +2,15 @@
 // ddmc.sv  Delay-Doppler map accumulator and compressor
 // ----------------------------------------------------------------
 
+// The channel count defaults to five, the count of release 1.0. A
+// derivative sets DDMC_NUM_CHANNELS in its design description; no other
+// line depends on it.
+`ifndef DDMC_NUM_CHANNELS
+`define DDMC_NUM_CHANNELS 5
+`endif
+
 module ddmc #(
-  parameter int NUM_CHANNELS = 5
+  parameter int NUM_CHANNELS = `DDMC_NUM_CHANNELS
 ) (
   input  logic                       clk_core,
   input  logic                       rst_core_n,
