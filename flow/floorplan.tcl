@@ -119,6 +119,29 @@ set west_width [expr {min($west_region_max, max($west_region_min, $west_width))}
 set west_width [expr {$site_width * round($west_width / $site_width)}]
 set east_width [expr {$core_width - $west_width - $columns_width}]
 
+# Spread columns: the east region is sized from the area of the east
+# units, and the columns share the rest of the width evenly.
+set east_units_area 0.0
+if {$east_region_spread} {
+  foreach inst [$block getInsts] {
+    if {![regexp $east_unit_pattern [$inst getName]]} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {[info exists scan_master_of([$master getName])]} {
+      set master [$db findMaster $scan_master_of([$master getName])]
+    }
+    set east_units_area [expr {$east_units_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  }
+  set east_width [expr {$east_units_area * (1.0 + $cell_growth) / ($core_height * $east_region_density)}]
+  set east_width [expr {$site_width * ceil(max($min_east_region, $east_width) / $site_width)}]
+  set column_gap [expr {($core_width - $west_width - $east_width - $column_count * $macro_width) / ($column_count - 1)}]
+  set column_gap [expr {$site_width * floor($column_gap / $site_width)}]
+  set columns_width [expr {$column_count * $macro_width + ($column_count - 1) * $column_gap}]
+  set east_width [expr {$core_width - $west_width - $columns_width}]
+  puts [format "FLOORPLAN east units %.0f um2, column gap %.2f um" $east_units_area $column_gap]
+}
+
 puts "FLOORPLAN channels $channel_count columns $column_count macros [llength $macro_insts]"
 puts [format "FLOORPLAN cell area %.0f um2, scan growth %.0f um2 (%d flops), planned with growth %.0f um2" \
   $cell_area $scan_area $flop_count $planned_cell_area]
@@ -236,11 +259,17 @@ foreach inst $macro_insts {
 }
 
 # Column gaps beside the macro rows carry the north-south routes and
-# the clock trunk. In the bands they stay open to placement.
+# the clock trunk. In the bands they stay open to placement. Wide gaps
+# keep only a channel of column_channel in their middle.
 for {set column 0} {$column < $column_count - 1} {incr column} {
   set next [expr {$column + 1}]
   set x1 [expr {$column_x($column) + $macro_width}]
   set x2 $column_x($next)
+  if {$column_channel > 0 && $column_channel < $x2 - $x1} {
+    set middle [expr {($x1 + $x2) / 2.0}]
+    set x1 [expr {$site_width * round(($middle - $column_channel / 2.0) / $site_width)}]
+    set x2 [expr {$x1 + $column_channel}]
+  }
   foreach row {1 2 3 4} {
     if {[info exists occupied($row,$column)] && [info exists occupied($row,$next)]} {
       add_hard_blockage $block $dbu $x1 $row_y($row) $x2 [expr {$row_y($row) + $macro_height}]
@@ -257,6 +286,26 @@ for {set column 0} {$column < $column_count} {incr column} {
     add_hard_blockage $block $dbu $column_x($column) [expr {$row_y(3) + $macro_height}] \
       [expr {$column_x($column) + $macro_width}] $row_y(2)
   }
+}
+
+# East units region
+# The packer, the stream FIFO, the downlink and the window output
+# registers are kept to the east region, next to their pins.
+if {$east_region_spread} {
+  set east_x1 [expr {$core_urx - $east_width}]
+  set region [odb::dbRegion_create $block east_units]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($east_x1 * $dbu)}] [expr {round($core_lly * $dbu)}] \
+    [expr {round($core_urx * $dbu)}] [expr {round($core_ury * $dbu)}]
+  set group [odb::dbGroup_create $region east_units]
+  set member_count 0
+  foreach inst [$block getInsts] {
+    if {[regexp $east_unit_pattern [$inst getName]]} {
+      $group addInst $inst
+      incr member_count
+    }
+  }
+  puts [format "FLOORPLAN east region x %.2f to %.2f um, %d instances" $east_x1 $core_urx $member_count]
 }
 
 # ----------------------------------------------------------------

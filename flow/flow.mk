@@ -2,13 +2,17 @@
 # flow.mk  Layout stages from floorplan to hand-off views
 # ----------------------------------------------------------------
 
-LAYOUT_DIR       ?= build/ddmc
+LAYOUT_DIR       ?= build/$(BLOCK)
 LAYOUT_NETLIST   ?= $(LAYOUT_DIR)/synth/ddmc.v
 LAYOUT_SDC       ?= constraints/ddmc_func.sdc
 LAYOUT_SHIFT_SDC ?= constraints/ddmc_shift.sdc
 LAYOUT_LOGS       = $(LAYOUT_DIR)/logs
 
-export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC LAYOUT_SHIFT_SDC
+# A derivative's settings, read after flow/settings.tcl
+BLOCK_SETTINGS_ddmc6 = flow/settings_ddmc6.tcl
+BLOCK_SETTINGS      ?= $(BLOCK_SETTINGS_$(BLOCK))
+
+export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC LAYOUT_SHIFT_SDC BLOCK_SETTINGS
 
 # ----------------------------------------------------------------
 # Content stamps
@@ -21,15 +25,15 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(notdir $@)"; fi
 endef
 
-FLOORPLAN_INPUTS = flow/floorplan.tcl flow/scan_swap.tcl flow/libraries.tcl flow/settings.tcl flow/read_constraints.tcl flow/check_constraints.tcl \
+FLOORPLAN_INPUTS = flow/floorplan.tcl flow/scan_swap.tcl flow/libraries.tcl flow/settings.tcl $(BLOCK_SETTINGS) flow/read_constraints.tcl flow/check_constraints.tcl \
                    $(LAYOUT_SDC) $(LAYOUT_NETLIST)
-PLACE_INPUTS     = flow/place.tcl flow/scan_stitch.tcl flow/libraries.tcl flow/settings.tcl flow/read_constraints.tcl flow/check_constraints.tcl \
+PLACE_INPUTS     = flow/place.tcl flow/scan_stitch.tcl flow/signal_trees.tcl flow/libraries.tcl flow/settings.tcl $(BLOCK_SETTINGS) flow/read_constraints.tcl flow/check_constraints.tcl \
                    $(LAYOUT_SDC) $(LAYOUT_DIR)/floorplan.odb
-CTS_INPUTS       = flow/cts.tcl flow/libraries.tcl flow/settings.tcl flow/read_constraints.tcl \
+CTS_INPUTS       = flow/cts.tcl flow/libraries.tcl flow/settings.tcl $(BLOCK_SETTINGS) flow/read_constraints.tcl \
                    $(LAYOUT_SDC) $(LAYOUT_DIR)/placed.odb
-ROUTE_INPUTS     = flow/route.tcl flow/libraries.tcl flow/settings.tcl flow/read_constraints.tcl \
+ROUTE_INPUTS     = flow/route.tcl flow/libraries.tcl flow/settings.tcl $(BLOCK_SETTINGS) flow/read_constraints.tcl \
                    $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(LAYOUT_DIR)/cts.odb
-FINISH_INPUTS    = flow/finish.tcl flow/libraries.tcl flow/settings.tcl flow/read_constraints.tcl \
+FINISH_INPUTS    = flow/finish.tcl flow/libraries.tcl flow/settings.tcl $(BLOCK_SETTINGS) flow/read_constraints.tcl \
                    $(LAYOUT_SDC) $(LAYOUT_DIR)/routed.odb
 
 .PHONY: floorplan place cts route finish gds placed_image final_image floorplan_check floorplan_check_bad floorplan_fit_bad layout_stamps_force \
@@ -119,7 +123,7 @@ floorplan_check: $(FLOORPLAN_CHECK_DEF)
 # The bad case must fail, and on each rule that it breaks
 floorplan_check_bad:
 	@mkdir -p $(LAYOUT_LOGS)
-	@if CHECK_DEF=tests/cases/floorplan_bad/bad.def CHECK_SETTINGS=tests/cases/floorplan_bad/settings.tcl \
+	@if BLOCK_SETTINGS= CHECK_DEF=tests/cases/floorplan_bad/bad.def CHECK_SETTINGS=tests/cases/floorplan_bad/settings.tcl \
 	  openroad -no_splash -exit checks/floorplan_check.tcl > $(LAYOUT_LOGS)/floorplan_check_bad.log 2>&1; then \
 	  echo "floorplan check passed a bad floorplan"; exit 1; fi
 	@grep '^CHECK FAIL' $(LAYOUT_LOGS)/floorplan_check_bad.log | sed 's/:.*//' | sort > $(LAYOUT_LOGS)/floorplan_check_bad.seen

@@ -22,12 +22,23 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # ----------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------
+if {[llength $signal_tree_roots]} {
+  set signal_tree_step collapse
+  source $flow_dir/signal_trees.tcl
+}
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+if {[llength $signal_tree_roots]} {
+  unset_dont_touch [get_nets $signal_tree_nets]
+}
 
 # ----------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------
 source $flow_dir/scan_stitch.tcl
+if {[llength $signal_tree_roots]} {
+  set signal_tree_step build
+  source $flow_dir/signal_trees.tcl
+}
 
 source $flow_dir/check_constraints.tcl
 
@@ -37,7 +48,7 @@ source $flow_dir/check_constraints.tcl
 detailed_placement
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design {*}$repair_design_options
 detailed_placement
 improve_placement
 estimate_parasitics -placement

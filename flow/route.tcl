@@ -29,6 +29,9 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -congestion_report_file $report_dir/congestion.rpt
 estimate_parasitics -global_routing
+if {$route_repair_design} {
+  repair_design {*}$repair_design_options
+}
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

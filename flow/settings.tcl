@@ -63,6 +63,10 @@ set west_region_density  0.45
 set min_east_region      150.0
 set macro_halo           2.0
 set macro_pin_keepout    5.0
+# Columns packed from the west with gaps of column_gap, all of each gap
+# blocked beside the macro rows
+set east_region_spread   0
+set column_channel       0
 
 # ----------------------------------------------------------------
 # Floorplan: tracks and pins
@@ -111,6 +115,17 @@ set scan_column_width    120.0
 # ----------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------
+# Reset and scan enable trees are left to the repair step unless roots
+# are named here.
+set signal_tree_roots    {}
+set signal_tree_fanout   8
+set signal_tree_leaf_master   sg13g2_buf_4
+set signal_tree_branch_master sg13g2_buf_8
+set signal_tree_root_master   sg13g2_buf_16
+# Transition repair works to the limit itself unless a margin is given,
+# and runs once more on the global routes if asked.
+set repair_design_options {}
+set route_repair_design  0
 # Lane logic is held near 45 % of its band section so that the late
 # change's hold buffers and resized drivers find room beside the pins.
 set place_density        0.45
@@ -146,3 +161,11 @@ set max_routing_layer    Metal5
 # the most room for the detailed router.
 set layer_adjustments    {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set filler_masters       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ----------------------------------------------------------------
+# Derivative
+# ----------------------------------------------------------------
+# A derivative's own settings follow and replace those above
+if {[info exists ::env(BLOCK_SETTINGS)] && $::env(BLOCK_SETTINGS) ne ""} {
+  source $::env(BLOCK_SETTINGS)
+}

@@ -1,0 +1,33 @@
+# ----------------------------------------------------------------
+# settings_ddmc6.tcl  Layout settings of the six-channel derivative
+# ----------------------------------------------------------------
+
+# ----------------------------------------------------------------
+# Floorplan: outline
+# ----------------------------------------------------------------
+# Derived from the derivative's first synthesis as the specification's
+# outline section describes.
+set die_width            3289.44
+set die_height           1644.30
+
+# ----------------------------------------------------------------
+# Floorplan: macro columns and regions
+# ----------------------------------------------------------------
+# The columns are spread over the width that the west and east regions
+# leave, and each gap keeps a blocked channel for the clock trunk and
+# the north-south routes beside the macro rows.
+set east_region_spread   1
+set east_region_density  0.25
+set column_channel       50.0
+set east_unit_pattern    {^(u_packer|u_stream_fifo|u_downlink)[./]|^win_out_}
+
+# ----------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------
+# Both resets and scan enable get planned trees of at most eight loads
+# a stage, in place of the repair step's chains.
+set signal_tree_roots    {u_core_reset u_dl_reset scan_en}
+# Transition is repaired to 10 % below the limit, on the placement and
+# again on the global routes, to leave room for the detailed routes.
+set repair_design_options {-slew_margin 10}
+set route_repair_design  1
