@@ -8,7 +8,8 @@ Hambledon-DDMC interface specification
 The block ``ddmc`` takes one correlator lane per reflection channel on its
 west edge and returns, for every channel, one window update per integration
 and a stream of map and status packets on its east edge. ``N`` below is the
-top parameter ``NUM_CHANNELS`` (5 in this revision). All behaviour in this
+top parameter ``NUM_CHANNELS``, 5 in release 1.0 and 6 in the six-channel
+derivative. All behaviour in this
 document is seen at the ports. Register stages inside the block are named only
 where a latency is specified.
 

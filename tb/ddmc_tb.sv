@@ -2,13 +2,19 @@
 // ddmc_tb.sv  Self-checking top-level testbench
 // ----------------------------------------------------------------
 
+// The bench follows the block's channel count, which the design
+// description sets for a derivative.
+`ifndef DDMC_NUM_CHANNELS
+`define DDMC_NUM_CHANNELS 5
+`endif
+
 module ddmc_tb;
   timeunit 1ns;
   timeprecision 100fs;
 
   import ddmc_model_pkg::*;
 
-  localparam int N           = 5;
+  localparam int N           = `DDMC_NUM_CHANNELS;
   localparam int MAX_RESULTS = 2048;
 
   localparam int SEG_WORD = 0;
@@ -26,6 +32,12 @@ module ddmc_tb;
   localparam byte DROP_UNKNOWN = 0;
   localparam byte DROP_KEPT    = 1;
   localparam byte DROP_DONE    = 2;
+
+  // Gaps of 79 to 85 cycles move the take of a waiting status record from
+  // six cycles after the end of the next integration to the cycle in which
+  // it ends, across the cycles before that integration's record is made.
+  localparam int TAKE_RACE_FIRST_GAP = 79;
+  localparam int TAKE_RACE_GAPS      = 7;
 
   localparam int NO_OFFSET = 99;
   localparam int GAP_OFFSET = 50;
@@ -895,8 +907,11 @@ module ddmc_tb;
     mask         = ~64'h0000_0000_8600_0000;
     found        = 1'b0;
     merged_first = rx_number;
+    // A record without counts leaves a merged word unchanged, so the search
+    // starts at the oldest waiting record. Starting at the newest would
+    // report such a record lost although it was merged.
     if (word[24]) begin
-      for (int first = rx_number - 1; first >= rx_status_first && !found; first--) begin
+      for (int first = rx_status_first; first < rx_number && !found; first++) begin
         expected = status_word(rx_cover.results, first, rx_number);
         if ((word & mask) == (expected & mask)) begin
           found        = 1'b1;
@@ -1303,20 +1318,26 @@ module ddmc_tb;
     logic [23:0] bad_value [12];
     ready_mode    = READY_RANDOM;
     ready_percent = 70;
-    bad_address = '{6'h08, ADDR_GAIN, ADDR_THRESHOLD, ADDR_INT_LENGTH, ADDR_GAIN, 6'h3F,
-                    ADDR_THRESHOLD, ADDR_INT_LENGTH, ADDR_THRESHOLD, ADDR_INT_LENGTH, 6'h20, ADDR_GAIN};
-    bad_value   = '{24'h0, 24'd257, 24'd15, 24'd39, 24'h800040, 24'h123456,
-                    24'd4096, 24'd1001, 24'h001030, 24'h000428, 24'h0, 24'hFFFFFF};
-    for (int k = 0; k < 3; k++) begin
+    // Bad words in four kinds (address, gain, threshold, length) of three
+    // values each. Every lane meets each kind once, in its own variant.
+    bad_address = '{6'h08, ADDR_GAIN, ADDR_THRESHOLD, ADDR_INT_LENGTH,
+                    6'h3F, ADDR_GAIN, ADDR_THRESHOLD, ADDR_INT_LENGTH,
+                    6'h20, ADDR_GAIN, ADDR_THRESHOLD, ADDR_INT_LENGTH};
+    bad_value   = '{24'h0,     24'd257,    24'd15,     24'd39,
+                    24'h123456, 24'h800040, 24'd4096,  24'd1001,
+                    24'h0,     24'hFFFFFF, 24'h001030, 24'h000428};
+    for (int k = 0; k < 5; k++) begin
       for (int c = 0; c < N; c++) begin
         int peak;
+        int slot;
         peak = random_range(0, 511);
+        slot = 4 * (c % 3) + (k + c) % 4;
         add_dump(c, 10, peak);
         case (k)
-          0, 1: begin
+          0, 1, 2, 3: begin
             add_good_packet(c);
             add_dump(c, 10, peak);
-            add_bad_packet(c, bad_address[k * N + c], bad_value[k * N + c]);
+            add_bad_packet(c, bad_address[slot], bad_value[slot]);
             add_dump(c, 20, peak);
           end
           default: begin
@@ -1381,7 +1402,7 @@ module ddmc_tb;
     end
     wait_lanes();
     drain();
-    expect_event(rejections_seen >= 2 * N + 3, "rejected packets reported");
+    expect_event(rejections_seen >= 4 * N + 3, "rejected packets reported");
   endtask
 
   // ----------------------------------------------------------------
@@ -1534,9 +1555,16 @@ module ddmc_tb;
   task automatic run_overrun();
     ready_mode = READY_LOW;
     for (int c = 0; c < N; c++) begin
+      // With dl_ready low the stream takes ten words, the first status
+      // packets of five channels, so from the sixth channel on the first
+      // record is merged twice. A dropped word gives that record a count
+      // of its own, and the merged word then shows whether it was kept.
+      add_config(c, ADDR_GAIN, 24'd1);
       add_dump(c, 40, random_range(0, 511));
       for (int k = 0; k < 2; k++) begin
-        add_config(c, ADDR_GAIN, 24'd1);
+        // three and six dropped words, so that merged counts carry
+        for (int w = 0; w < 3 + 3 * k; w++)
+          add_config(c, ADDR_GAIN, 24'd1);
         add_dump(c, 20, 300);
         add_bins(c, 1, 0, 99, 300, 300, 24);
         add_bins(c, 1, 101, 101, 300, 300, 24);
@@ -1565,6 +1593,35 @@ module ddmc_tb;
     expect_event(drops_seen >= 1, "a refused swap reported");
     expect_event(merges_seen >= 1, "an overwritten status record reported");
     expect_event(windows_seen == 4 * N, "a window update for every integration");
+
+    for (int trial = 0; trial < TAKE_RACE_GAPS * N; trial++) begin
+      int lane;
+      lane = trial % N;
+      add_take_race((lane + 1) % N, lane, TAKE_RACE_FIRST_GAP + trial / N);
+      wait_lanes();
+      drain();
+    end
+    expect_event(windows_seen == 4 * N + 4 * TAKE_RACE_GAPS * N, "a window update for every short integration");
+  endtask
+
+  // One coherent period, then 39 periods of bin 511 alone, which makes an
+  // integration of 551 cycles with a map that the model knows
+  task automatic add_short_integration(int c);
+    add_dump(c, 1, 511, 300, 24);
+    add_bins(c, 39, 511, 511, 511, 300, 24);
+  endtask
+
+  // The record of integration k on lane b waits behind the map of lane a.
+  // Integration k + 1 is 40 periods of bin 511 alone and ends after a swept
+  // gap, close to the cycle in which the packer takes that record. The
+  // record must report the swap of k and not the refusal that ends k + 1.
+  task automatic add_take_race(int a, int b, int gap);
+    add_short_integration(a);
+    add_idle(b, 20);
+    add_short_integration(b);
+    add_idle(b, gap);
+    add_bins(b, 40, 511, 511, 511, 300, 24);
+    add_short_integration(b);
   endtask
 
   // ----------------------------------------------------------------
@@ -1578,7 +1635,7 @@ module ddmc_tb;
       for (int c = 0; c < N; c++) begin
         int row;
         int column;
-        row    = rows[k * N + c];
+        row    = rows[(k * N + c) % 18];
         column = ((k + c) % 2 == 0) ? 0 : 7;
         add_dump(c, 20, 8 * row + column, 100, 4, 0, PATTERN_FIXED);
         if (k == 2) begin
