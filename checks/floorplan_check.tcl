@@ -187,6 +187,12 @@ foreach row {1 2 3 4} {
   for {set index 0} {$index < [llength $spans] - 1} {incr index} {
     set x1 [lindex $spans $index 1]
     set x2 [lindex $spans [expr {$index + 1}] 0]
+    # A wide gap keeps only its middle channel free
+    if {$column_channel > 0 && $column_channel < $x2 - $x1} {
+      set middle [expr {($x1 + $x2) / 2.0}]
+      set x1 [expr {$middle - $column_channel / 2.0 + 0.5}]
+      set x2 [expr {$middle + $column_channel / 2.0 - 0.5}]
+    }
     lappend gap_boxes [list $x1 $row_bottom($row) $x2 $row_top($row)]
   }
 }

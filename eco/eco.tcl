@@ -28,6 +28,7 @@ set move_cap_um                5.0
 # corner runs about a tenth over nominal on long nets.
 set eco_hold_margin            0.05
 set eco_slew_margin            20
+set eco_crowding_rounds        4
 
 # ----------------------------------------------------------------
 # Database and constraints
@@ -137,6 +138,18 @@ proc legalize_changed {} {
   }
 }
 
+# Ports held constant by case analysis (scan_en) leave their nets
+# without a transition for repair. Those listed are freed for it.
+proc repair_transition {} {
+  foreach port $::repair_free_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design -slew_margin $::eco_slew_margin
+  foreach port $::repair_free_ports {
+    set_case_analysis 0 [get_ports $port]
+  }
+}
+
 proc resized_beyond {cap_um} {
   set found {}
   foreach inst [$::block getInsts] {
@@ -155,16 +168,21 @@ proc resized_beyond {cap_um} {
 
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin
+repair_transition
 repair_timing -hold -hold_margin $eco_hold_margin
 legalize_changed
 
 # A driver that grew where its row has no room beside it would move
 # past the cap. It gets its base size back and is held, so that the
-# second repair buffers its net instead.
-set crowded [resized_beyond $move_cap_um]
-if {[llength $crowded] != 0} {
-  set db [ord::get_db]
+# next repair buffers its net instead. A repair can crowd other rows,
+# so this goes on until no resized cell is past the cap.
+set db [ord::get_db]
+set held {}
+for {set round 1} {$round <= $eco_crowding_rounds} {incr round} {
+  set crowded [resized_beyond $move_cap_um]
+  if {[llength $crowded] == 0} {
+    break
+  }
   foreach inst $crowded {
     set name [$inst getName]
     puts "ECO $name has no room within $move_cap_um um at its new size, restored"
@@ -173,13 +191,61 @@ if {[llength $crowded] != 0} {
     $inst setOrient $orient0
     $inst setLocation $x0 $y0
     set_dont_touch $inst
+    lappend held $inst
   }
-  repair_design -slew_margin $eco_slew_margin
+  repair_transition
   repair_timing -hold -hold_margin $eco_hold_margin
   legalize_changed
-  foreach inst $crowded {
-    unset_dont_touch $inst
+}
+foreach inst $held {
+  unset_dont_touch $inst
+}
+
+# A cell that a repair sized back to its base size keeps the place that
+# legalization gave it, which can lie past the cap. It goes back to its
+# base place, and new and resized cells make room. Cells that this moves
+# past the cap are treated again, until none is left.
+proc base_size_beyond {cap_um} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![info exists ::base_master($name)] || $::base_master($name) ne [[$inst getMaster] getName]} {
+      continue
+    }
+    lassign $::base_location($name) x0 y0
+    lassign [$inst getLocation] x1 y1
+    if {hypot($x1 - $x0, $y1 - $y0) / double($::dbu) > $cap_um} {
+      lappend found $inst
+    }
   }
+  return $found
+}
+
+for {set round 1} {$round <= $eco_crowding_rounds} {incr round} {
+  set strays  [base_size_beyond $move_cap_um]
+  set crowded [resized_beyond $move_cap_um]
+  if {[llength $strays] == 0 && [llength $crowded] == 0} {
+    break
+  }
+  foreach inst [concat $strays $crowded] {
+    set name [$inst getName]
+    puts "ECO $name lies past the cap, put back at its base size and place"
+    $inst swapMaster [$db findMaster $base_master($name)]
+    lassign $base_location($name) x0 y0 orient0
+    $inst setOrient $orient0
+    $inst setLocation $x0 $y0
+  }
+  if {[llength $crowded]} {
+    foreach inst $crowded {
+      set_dont_touch $inst
+    }
+    repair_transition
+    repair_timing -hold -hold_margin $eco_hold_margin
+    foreach inst $crowded {
+      unset_dont_touch $inst
+    }
+  }
+  legalize_changed
 }
 report_worst_slack -max
 report_worst_slack -min

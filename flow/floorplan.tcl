@@ -288,26 +288,6 @@ for {set column 0} {$column < $column_count} {incr column} {
   }
 }
 
-# East units region
-# The packer, the stream FIFO, the downlink and the window output
-# registers are kept to the east region, next to their pins.
-if {$east_region_spread} {
-  set east_x1 [expr {$core_urx - $east_width}]
-  set region [odb::dbRegion_create $block east_units]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($east_x1 * $dbu)}] [expr {round($core_lly * $dbu)}] \
-    [expr {round($core_urx * $dbu)}] [expr {round($core_ury * $dbu)}]
-  set group [odb::dbGroup_create $region east_units]
-  set member_count 0
-  foreach inst [$block getInsts] {
-    if {[regexp $east_unit_pattern [$inst getName]]} {
-      $group addInst $inst
-      incr member_count
-    }
-  }
-  puts [format "FLOORPLAN east region x %.2f to %.2f um, %d instances" $east_x1 $core_urx $member_count]
-}
-
 # ----------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------
@@ -408,6 +388,28 @@ foreach bterm [$block getBTerms] {
 # The flops are swapped before the grid is built, because the kit's
 # scan replacement is known to crash once the grid exists.
 source $flow_dir/scan_swap.tcl
+
+# ----------------------------------------------------------------
+# East units region
+# ----------------------------------------------------------------
+# The packer, the stream FIFO, the downlink and the window output
+# registers are kept to the east region, next to their pins.
+if {$east_region_spread} {
+  set east_x1 [expr {$core_urx - $east_width}]
+  set region [odb::dbRegion_create $block east_units]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($east_x1 * $dbu)}] [expr {round($core_lly * $dbu)}] \
+    [expr {round($core_urx * $dbu)}] [expr {round($core_ury * $dbu)}]
+  set group [odb::dbGroup_create $region east_units]
+  set member_count 0
+  foreach inst [$block getInsts] {
+    if {[regexp $east_unit_pattern [$inst getName]]} {
+      $group addInst $inst
+      incr member_count
+    }
+  }
+  puts [format "FLOORPLAN east region x %.2f to %.2f um, %d instances" $east_x1 $core_urx $member_count]
+}
 
 # ----------------------------------------------------------------
 # Power grid

@@ -37,6 +37,7 @@ FINISH_INPUTS    = flow/finish.tcl flow/libraries.tcl flow/settings.tcl $(BLOCK_
                    $(LAYOUT_SDC) $(LAYOUT_DIR)/routed.odb
 
 .PHONY: floorplan place cts route finish gds placed_image final_image floorplan_check floorplan_check_bad floorplan_fit_bad layout_stamps_force \
+        tree_report tree_report_bad congestion_map \
         clock_report clock_report_bad hold_share hold_share_bad
 .DELETE_ON_ERROR:
 
@@ -114,6 +115,13 @@ $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.odb flow/image.tcl
 
 final_image: $(LAYOUT_DIR)/final.png
 
+# Gcells over capacity in the global router's report, over the macros
+$(LAYOUT_DIR)/congestion.png: $(LAYOUT_DIR)/routed.odb flow/congestion_map.py
+	python3 flow/congestion_map.py --def $(LAYOUT_DIR)/floorplan.def --report $(LAYOUT_DIR)/reports/congestion.rpt \
+	  --png $@ --scale 0.3
+
+congestion_map: $(LAYOUT_DIR)/congestion.png
+
 FLOORPLAN_CHECK_DEF ?= $(LAYOUT_DIR)/placed.def
 
 floorplan_check: $(FLOORPLAN_CHECK_DEF)
@@ -176,3 +184,20 @@ hold_share_bad: $(CHECK_LAYOUT)/final.def
 	  echo "hold share check passed a cap below the layout's share"; exit 1; fi
 	@grep '^CHECK FAIL: hold buffers take' $(CHECK_LOGS)/hold_share_bad.log
 	@echo "hold share check failed the low cap as expected"
+
+# ----------------------------------------------------------------
+# Reset and scan enable trees of the finished layout
+# ----------------------------------------------------------------
+tree_report: $(CHECK_LAYOUT)/final.def
+	@mkdir -p $(CHECK_LOGS)
+	set -o pipefail; TREE_DEF=$< TREE_WORK=$(CHECK_LOGS) openroad -no_splash -threads $(PNR_THREADS) -exit checks/tree_report.tcl 2>&1 \
+	  | tee $(CHECK_LOGS)/tree_report.log | grep '^TREE\|^CHECK\|^[a-z_]* *[a-z_]*  *[0-9]\|^tree'
+
+# An insertion bound of 0.2 ns is below any tree of this size, so the check must fail
+tree_report_bad: $(CHECK_LAYOUT)/final.def
+	@mkdir -p $(CHECK_LOGS)
+	@if TREE_DEF=$< TREE_WORK=$(CHECK_LOGS) TREE_INSERTION_MAX=0.2 \
+	  openroad -no_splash -threads $(PNR_THREADS) -exit checks/tree_report.tcl > $(CHECK_LOGS)/tree_report_bad.log 2>&1; then \
+	  echo "tree report passed an insertion bound that the layout cannot meet"; exit 1; fi
+	@grep '^CHECK FAIL: .* tree limits missed' $(CHECK_LOGS)/tree_report_bad.log
+	@echo "tree report failed the low bound as expected"

@@ -29,6 +29,35 @@ if {[llength $signal_tree_roots]} {
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 if {[llength $signal_tree_roots]} {
   unset_dont_touch [get_nets $signal_tree_nets]
+
+  # Buffers behind tie cells carry only a constant, which the timer
+  # does not time, so their long wires would go unrepaired. They go,
+  # and each load gets a tie cell of its own.
+  for {set round 0} {$round < 8} {incr round} {
+    set tie_buffers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] ni [list $tie_high_master $tie_low_master]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          if {[string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} {
+            lappend tie_buffers [[$load getInst] getName]
+          }
+        }
+      }
+    }
+    if {[llength $tie_buffers] == 0} {
+      break
+    }
+    puts "PLACE [llength $tie_buffers] buffers behind tie cells removed"
+    remove_buffers {*}[lsort -unique $tie_buffers]
+  }
+  repair_tie_fanout -separation $tie_separation $tie_high_master/L_HI
+  repair_tie_fanout -separation $tie_separation $tie_low_master/L_LO
 }
 
 # ----------------------------------------------------------------
@@ -48,7 +77,13 @@ source $flow_dir/check_constraints.tcl
 detailed_placement
 estimate_parasitics -placement
 buffer_ports
+foreach port $repair_free_ports {
+  unset_case_analysis [get_ports $port]
+}
 repair_design {*}$repair_design_options
+foreach port $repair_free_ports {
+  set_case_analysis 0 [get_ports $port]
+}
 detailed_placement
 improve_placement
 estimate_parasitics -placement

@@ -30,7 +30,13 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -congestion_report_file $report_dir/congestion.rpt
 estimate_parasitics -global_routing
 if {$route_repair_design} {
+  foreach port $repair_free_ports {
+    unset_case_analysis [get_ports $port]
+  }
   repair_design {*}$repair_design_options
+  foreach port $repair_free_ports {
+    set_case_analysis 0 [get_ports $port]
+  }
 }
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

@@ -104,6 +104,8 @@ set scan_flop_map        {sg13g2_dfrbp_1   sg13g2_sdfrbp_1
                           sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2}
 set scan_lockup_master   sg13g2_dllrq_1
 set tie_high_master      sg13g2_tiehi
+set tie_low_master       sg13g2_tielo
+set tie_separation       1.0
 set scan_clock_order     {clk_core clk_dl}
 set scan_out_gate_master sg13g2_and2_1
 set scan_out_gate_data   A
@@ -126,6 +128,8 @@ set signal_tree_root_master   sg13g2_buf_16
 # and runs once more on the global routes if asked.
 set repair_design_options {}
 set route_repair_design  0
+# Ports under case analysis whose nets transition repair still treats
+set repair_free_ports    {}
 # Lane logic is held near 45 % of its band section so that the late
 # change's hold buffers and resized drivers find room beside the pins.
 set place_density        0.45

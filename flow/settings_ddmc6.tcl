@@ -31,3 +31,14 @@ set signal_tree_roots    {u_core_reset u_dl_reset scan_en}
 # again on the global routes, to leave room for the detailed routes.
 set repair_design_options {-slew_margin 10}
 set route_repair_design  1
+# scan_en is held at 0 in the functional constraints, which would leave
+# its tree out of transition repair.
+set repair_free_ports    {scan_en}
+
+# ----------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------
+# The slowest delay cell is added, for macros that the tree reaches
+# early on the longer die.
+set sram_clock_drivers   {sg13g2_buf_4 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16
+                          sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}

@@ -137,6 +137,22 @@ if {$signal_tree_step eq "collapse"} {
     puts [format "TREE %s on net %s: %d loads, %d synthesis buffers removed" $root [$net getName] \
       [llength $sinks] [llength $buffers]]
   }
+
+  # Tie nets are kept whole too, and get one tie cell a load after
+  # placement.
+  set tie_count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in [list $tie_high_master $tie_low_master]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set_dont_touch [get_nets [[$iterm getNet] getName]]
+          lappend ::signal_tree_nets [[$iterm getNet] getName]
+          incr tie_count
+        }
+      }
+    }
+  }
+  puts "TREE $tie_count tie nets kept from the placer's buffering"
   return
 }
 

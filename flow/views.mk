@@ -2,18 +2,18 @@
 # views.mk  Hand-off views of the base and flight revisions
 # ----------------------------------------------------------------
 
-ECO_DIR         ?= build/ddmc-eco
-SIGNOFF_DIR     ?= $(BUILD)/signoff/ddmc
-ECO_SIGNOFF_DIR ?= $(BUILD)/signoff/ddmc_eco
+ECO_DIR         ?= build/$(BLOCK)-eco
+SIGNOFF_DIR     ?= $(BUILD)/signoff/$(BLOCK)
+ECO_SIGNOFF_DIR ?= $(BUILD)/signoff/$(BLOCK)_eco
 VIEW_REVISIONS  ?= base eco
 
 # Layout, sign-off configuration, sign-off report and targets of each revision
 VIEW_LAYOUT_base = $(LAYOUT_DIR)
-VIEW_CONFIG_base = signoff/ddmc.toml
+VIEW_CONFIG_base = signoff/$(BLOCK).toml
 VIEW_REPORT_base = $(SIGNOFF_DIR)
 VIEW_LIMITS_base = signoff/ddmc_base.limits.toml
 VIEW_LAYOUT_eco  = $(ECO_DIR)
-VIEW_CONFIG_eco  = signoff/ddmc_eco.toml
+VIEW_CONFIG_eco  = signoff/$(BLOCK)_eco.toml
 VIEW_REPORT_eco  = $(ECO_SIGNOFF_DIR)
 VIEW_LIMITS_eco  = signoff/ddmc_eco.limits.toml
 

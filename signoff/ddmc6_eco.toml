@@ -35,7 +35,9 @@ vars = { HOLD_UNCERTAINTY_NS = "0.06", MAX_TRANSITION_NS = "0.9" }
 [frozen]
 start  = "build/ddmc6/final.def"
 keep   = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = []
+except = ["gen_lane[1].u_lane.u_compress._0751_", "gen_lane[3].u_lane.u_compress._0758_",
+          "u_dl_reset._02_", "rebuffer277", "rebuffer4053", "rebuffer4385",
+          "gen_lane[2].u_lane.u_half1.u_macro_9258", "load_slew13991", "remap17475", "hold18079"]
 reason = "cells moved by legalization alone, each less than 5 um, to make room for the ECO's resized drivers and hold buffers, as its change report lists"
 
 # ----------------------------------------------------------------

@@ -1,0 +1,188 @@
+# ----------------------------------------------------------------
+# tree_report.tcl  Depth and insertion delay of the reset and scan trees
+# ----------------------------------------------------------------
+
+set check_dir [file dirname [file normalize [info script]]]
+source $check_dir/../flow/settings.tcl
+
+proc check_fail {message} {
+  puts "CHECK FAIL: $message"
+  exit 1
+}
+
+proc env_or {name default} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set def_file      [env_or TREE_DEF build/ddmc/final.def]
+set sdc_file      [env_or TREE_SDC constraints/ddmc_shift.sdc]
+set work_dir      [env_or TREE_WORK build/ddmc/checks]
+set depth_max     [env_or TREE_DEPTH_MAX 8]
+set insertion_max [env_or TREE_INSERTION_MAX 3.0]
+set roots         [env_or TREE_ROOTS {u_core_reset u_dl_reset scan_en}]
+set rules_file    $platform_dir/rcx_patterns.rules
+
+foreach file [list $def_file $sdc_file $rules_file] {
+  if {![file exists $file]} {
+    check_fail "$file is missing"
+  }
+}
+file mkdir $work_dir
+
+# ----------------------------------------------------------------
+# Design at the slow corner in shift mode
+# ----------------------------------------------------------------
+# Shift mode times scan_en from its port, and both resets from their
+# ports through the synchronizers' test bypass.
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_def $def_file
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rules_file
+set spef_file $work_dir/tree_report_slow.spef
+write_spef $spef_file
+read_spef $spef_file
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------
+# Tree walk
+# ----------------------------------------------------------------
+proc stage_output {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_buf_* $master]} {
+    return [$inst findITerm X]
+  }
+  if {[string match sg13g2_inv_* $master]} {
+    return [$inst findITerm Y]
+  }
+  return ""
+}
+
+proc root_net {block root} {
+  set port [$block findBTerm $root]
+  if {$port ne "NULL"} {
+    return [$port getNet]
+  }
+  set best ""
+  set best_count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string first "$root/" $name] != 0 && [string first "$root." $name] != 0} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        set count [llength [[$iterm getNet] getITerms]]
+        if {$count > $best_count} {
+          set best [$iterm getNet]
+          set best_count $count
+        }
+      }
+    }
+  }
+  return $best
+}
+
+proc pin_arrival {name} {
+  set pin [get_pins $name]
+  set arrival [get_property $pin arrival_max_rise]
+  set fall [get_property $pin arrival_max_fall]
+  if {![string is double -strict $arrival] || ![string is double -strict $fall]} {
+    check_fail "$name has no arrival"
+  }
+  return [expr {max($arrival, $fall)}]
+}
+
+# Sinks and their depth in stages, each sink a list of pin name and depth
+proc walk {net depth} {
+  global stage_count stage_masters
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [stage_output $inst]
+    if {$output ne "" && [$output getNet] ne "NULL"} {
+      incr stage_count
+      dict incr stage_masters [[$inst getMaster] getName]
+      lappend sinks {*}[walk [$output getNet] [expr {$depth + 1}]]
+    } else {
+      lappend sinks [list "[$inst getName]/[[$iterm getMTerm] getName]" $depth]
+    }
+  }
+  return $sinks
+}
+
+# ----------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------
+puts [format "TREE limits: depth at most %d stages, insertion at most %.2f ns (slow corner, shift mode)" \
+  $depth_max $insertion_max]
+puts [format "%-14s %-24s %7s %7s %7s %9s %-40s" tree root_net loads stages depth insertion_ns worst_sink]
+set misses 0
+foreach root $roots {
+  set net [root_net $block $root]
+  if {$net eq "" || $net eq "NULL"} {
+    check_fail "no net for the tree root $root"
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  set stage_count 0
+  set stage_masters [dict create]
+  set sinks [walk $net 0]
+  if {[llength $sinks] == 0} {
+    check_fail "tree $root has no loads"
+  }
+  if {$driver ne ""} {
+    set start [pin_arrival $driver]
+  } else {
+    set start [get_property [get_ports $root] arrival_max_rise]
+    if {![string is double -strict $start]} {
+      check_fail "port $root has no arrival"
+    }
+  }
+  set depth 0
+  set insertion 0.0
+  set worst_sink ""
+  foreach sink $sinks {
+    lassign $sink pin sink_depth
+    set depth [expr {max($depth, $sink_depth)}]
+    set delay [expr {[pin_arrival $pin] - $start}]
+    if {$delay > $insertion} {
+      set insertion $delay
+      set worst_sink $pin
+    }
+  }
+  puts [format "%-14s %-24s %7d %7d %7d %9.3f %-40s" $root [$net getName] [llength $sinks] $stage_count \
+    $depth $insertion $worst_sink]
+  puts "TREE $root stages by cell: [lsort -stride 2 -index 0 $stage_masters]"
+  if {$depth > $depth_max} {
+    puts "TREE $root: depth $depth is over $depth_max"
+    incr misses
+  }
+  if {$insertion > $insertion_max} {
+    puts [format "TREE %s: insertion %.3f ns is over %.2f ns" $root $insertion $insertion_max]
+    incr misses
+  }
+}
+if {$misses} {
+  check_fail "$misses tree limits missed"
+}
+puts "CHECK PASS: reset and scan enable trees within their limits"
