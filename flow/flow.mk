@@ -2,15 +2,17 @@
 # flow.mk  Layout stages from floorplan to hand-off views
 # ----------------------------------------------------------------
 
-LAYOUT_DIR       ?= build/$(BLOCK)
-LAYOUT_NETLIST   ?= $(LAYOUT_DIR)/synth/ddmc.v
+# These are exported to the layout scripts, so they are set here rather
+# than taken from the environment, where a make of another block left them.
+LAYOUT_DIR        = build/$(BLOCK)
+LAYOUT_NETLIST    = $(LAYOUT_DIR)/synth/ddmc.v
 LAYOUT_SDC       ?= constraints/ddmc_func.sdc
 LAYOUT_SHIFT_SDC ?= constraints/ddmc_shift.sdc
 LAYOUT_LOGS       = $(LAYOUT_DIR)/logs
 
 # A derivative's settings, read after flow/settings.tcl
 BLOCK_SETTINGS_ddmc6 = flow/settings_ddmc6.tcl
-BLOCK_SETTINGS      ?= $(BLOCK_SETTINGS_$(BLOCK))
+BLOCK_SETTINGS       = $(BLOCK_SETTINGS_$(BLOCK))
 
 export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC LAYOUT_SHIFT_SDC BLOCK_SETTINGS
 
