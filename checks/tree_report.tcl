@@ -47,6 +47,9 @@ read_def $def_file
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+# scan_en is held at 1 by case analysis in shift mode, which leaves its
+# tree without arrivals, so it is timed from its port here.
+unset_case_analysis [get_ports scan_en]
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules_file
@@ -70,41 +73,6 @@ proc stage_output {inst} {
   return ""
 }
 
-proc root_net {block root} {
-  set port [$block findBTerm $root]
-  if {$port ne "NULL"} {
-    return [$port getNet]
-  }
-  set best ""
-  set best_count 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[string first "$root/" $name] != 0 && [string first "$root." $name] != 0} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-        set count [llength [[$iterm getNet] getITerms]]
-        if {$count > $best_count} {
-          set best [$iterm getNet]
-          set best_count $count
-        }
-      }
-    }
-  }
-  return $best
-}
-
-proc pin_arrival {name} {
-  set pin [get_pins $name]
-  set arrival [get_property $pin arrival_max_rise]
-  set fall [get_property $pin arrival_max_fall]
-  if {![string is double -strict $arrival] || ![string is double -strict $fall]} {
-    check_fail "$name has no arrival"
-  }
-  return [expr {max($arrival, $fall)}]
-}
-
 # Sinks and their depth in stages, each sink a list of pin name and depth
 proc walk {net depth} {
   global stage_count stage_masters
@@ -124,6 +92,46 @@ proc walk {net depth} {
     }
   }
   return $sinks
+}
+
+# Root net of a tree: the port's net, or the output net of the root's
+# instances that reaches the most loads through buffers and inverters
+proc root_net {block root} {
+  set port [$block findBTerm $root]
+  if {$port ne "NULL"} {
+    return [$port getNet]
+  }
+  set best ""
+  set best_count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string first "$root/" $name] != 0 && [string first "$root." $name] != 0} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        set ::stage_count 0
+        set ::stage_masters [dict create]
+        set count [llength [walk [$iterm getNet] 0]]
+        if {$count > $best_count} {
+          set best [$iterm getNet]
+          set best_count $count
+        }
+      }
+    }
+  }
+  return $best
+}
+
+proc pin_arrival {name} {
+  set pin [get_pins $name]
+  set arrival [get_property $pin arrival_max_rise]
+  set fall [get_property $pin arrival_max_fall]
+  if {![string is double -strict $arrival] || ![string is double -strict $fall] ||
+      abs($arrival) > 1e6 || abs($fall) > 1e6} {
+    check_fail "$name has no arrival"
+  }
+  return [expr {max($arrival, $fall)}]
 }
 
 # ----------------------------------------------------------------
@@ -150,12 +158,20 @@ foreach root $roots {
   if {[llength $sinks] == 0} {
     check_fail "tree $root has no loads"
   }
+  # From the root driver's output, or for a port from the first loads
+  # on its net
   if {$driver ne ""} {
     set start [pin_arrival $driver]
   } else {
-    set start [get_property [get_ports $root] arrival_max_rise]
-    if {![string is double -strict $start]} {
-      check_fail "port $root has no arrival"
+    set start ""
+    foreach iterm [$net getITerms] {
+      set arrival [pin_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$start eq "" || $arrival < $start} {
+        set start $arrival
+      }
+    }
+    if {$start eq ""} {
+      check_fail "port $root drives no pin"
     }
   }
   set depth 0
