@@ -249,3 +249,55 @@ covers it is named.
      - Each revision's record has the five worst setup and hold paths per
        mode and corner, with what limits them.
      - worst-path excerpts, run r06
+
+Review of release 1.0
+=====================
+
+A review of release 1.0's layouts and sign-off reports, made for the
+six-channel derivative, found G1 to G3 below. The derivative answers each,
+and release 1.0 is left as it was released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - The base revision's worst transition is 1.183 ns against 1.2 ns
+       (``remap13892/B1``, run r06), up from 1.006 ns in r04. Transition
+       repair works to the limit itself.
+     - minor
+     - The derivative repairs 10% below the base limit (1.08 ns) after
+       placement and again on the global routes, and 20% below the flight
+       limit (0.72 ns) in the ECO. ``scan_en``, which the functional
+       constraints hold at 0, is freed for that repair, and constants on
+       long wires are given local tie cells. The worst transition is
+       reported against the repair target and the limit in the run record.
+     - electrical check of both derivative revisions, run r10
+   * - G2
+     - ``rst_core_n`` reaches its flops through chains of 21 to 26 buffers
+       whose largest stage is a ``sg13g2_buf_1`` (5.6 ns at the slow corner
+       in shift mode, recovery slack +2.975 ns), left by the repair step.
+     - minor
+     - Open in part. The derivative builds both resets and ``scan_en`` as
+       buffer trees of at most eight loads a stage with sized drivers
+       (specification, section 9.3), and the tree report gives each tree's
+       depth and worst insertion delay, failing above 8 stages or 3 ns.
+       ``scan_en`` went from 24 stages and 7.96 ns (release 1.0, r07) to 10
+       stages and 3.00 ns. The core reset's tree is rebuilt by hold repair
+       for the shift-mode removal checks, to 36 stages and 5.71 ns (20
+       stages and 4.28 ns in r07), and fails the report. A root delay
+       matched to the clock latency is the planned fix.
+     - tree report on both derivative revisions, run r10, where it fails
+   * - G3
+     - In the 1.0 final layout the east quarter of the die carries no macros
+       and its corners no cells.
+     - minor
+     - The derivative's sixth column, wider column gaps and an east region
+       sized from the east units span the width (specification, section
+       9.2). Release 1.0 is not changed.
+     - floorplan check of both derivative revisions, run r10

@@ -351,3 +351,92 @@ SRAM inputs included. RTL, macros, pins, power grid and the clock tree are
 frozen for it. Up to 3% of instances may be added or resized, existing cells
 move only by legalization and no farther than 5 um, and hold buffers stay
 under 8% of cell area.
+
+9 Six-channel derivative
+========================
+
+The derivative ``ddmc6`` is the same RTL with ``NUM_CHANNELS`` set to six by
+the define ``DDMC_NUM_CHANNELS`` in its design description (design6.json). It
+has twelve macros and the channel count that the plan named. Ports, clocks,
+modes, constraints and budgets are those of sections 2 to 8 at six lanes.
+Release 1.0 keeps five channels and its own outline.
+
+9.1 Outline
+-----------
+
+The outline follows the method of section 6.1 from the derivative's first
+synthesis. The netlist has 754,437 um2 of cells. The swap of its 9,262 flops
+for scan flops adds 134,440 um2, and the growth of 12% measured on release 1.0
+gives 995,542 um2 of cells. Twelve macros take 1,807,802 um2. At 53% the core
+is (1,807,802 + 995,542) / 0.53 = 5,289,328 um2. At 2:1, snapped up to the
+site and row grid, it is 3,258.72 um by 1,629.18 um (431 rows, 5,309,041 um2).
+With the core margins of 15.36 um and 7.56 um the die is 3,289.44 um by
+1,644.30 um (5,408,826 um2). These are the derivative's layout settings, and
+the floorplan stops, and the floorplan check fails, as in section 6.1.
+
+9.2 Floorplan
+-------------
+
+The macros stand in four rows of three columns, lanes 0 to 2 in the north
+band and lanes 3 to 5 in the south band, as in section 6.2. With 1,629 um of
+core height each band is 372 um tall. A band carries the lanes' logic beside
+its six macros' pins and, west to east, 99 correlator bits in and about 300
+window, map and status bits out. On Metal3 and Metal5, at the global router's
+adjustments, a band offers about 1,200 tracks, so the band height follows from
+the lanes' cell area and leaves their wiring a quarter of the tracks. The gap
+of 6 um between rows 2 and 3 carries no lane wiring, since both rows face it
+with pinless edges.
+
+The west region holds the input registers and is 99.84 um wide, as in release
+1.0. The east region holds the packer, the stream FIFO, the downlink and the
+window output registers. It is sized from their area, 103,052 um2 as scan
+flops, grown by 12% and filled to 25%, which gives 284.49 um, and these units
+are kept inside it by a placement region. The columns share the width that is
+left, so each gap between columns is 408.96 um. Beside the macro rows only a
+channel of 50 um in the middle of each gap is blocked, for the clock trunk and
+the north-south routes, and the rest is open to the lanes' logic.
+
+In the five-channel layout of release 1.0 the columns were packed from the
+west, and the east quarter of the die held no macros and, at its corners, no
+cells. In the derivative the sixth column takes the south band's east end, the
+column gaps widen over that quarter, and the east units take the east edge,
+so the three columns and the east region span the width.
+
+9.3 Resets and scan enable
+--------------------------
+
+``core_rst_n``, ``dl_rst_n`` and ``scan_en`` are distributed by buffer trees
+that the placement step builds. Before global placement the synthesis buffers
+and inverter pairs on these nets are removed, so that each net has its root
+driver and every load. After placement the loads are split at the median of
+the longer side into groups of at most eight, the kit's fanout limit, and
+each group gets a buffer at its centre. The buffers are grouped the same way
+until one root buffer is left. Leaves are ``sg13g2_buf_4``, branches
+``sg13g2_buf_8`` and the root ``sg13g2_buf_16``, five levels for the core
+reset and ``scan_en``. The tree report gives the depth and the worst insertion
+delay of each tree at the slow corner in shift mode, where all three are timed
+from their ports, and fails above a depth of 8 stages or an insertion delay of
+3 ns.
+
+The trees do not survive timing repair unchanged. In shift mode a reset
+enters at its port, whose earliest change is at the clock edge, and every
+flop's removal check asks it to arrive after the flop's clock, about 1.7 to
+2.7 ns later at the slow corner. Hold repair meets that by downsizing the
+tree's buffers and adding buffer chains at the leaves, as the repair step did
+in release 1.0. ``scan_en`` needs less, since its loads are data pins. A tree
+whose delay matches the clock tree's latency at its root, so that the leaves
+need no repair, is not yet built.
+
+Tie cells are kept whole through global placement, buffers behind them are
+removed, and each load then gets a tie cell of its own. A constant carried on
+a long wire is not timed, so its transition would go unrepaired.
+
+9.4 Transition margin
+---------------------
+
+Transition repair aims 10% below each revision's limit. The base repairs to
+1.08 ns after placement and again on the global routes. The flight revision's
+ECO repairs to 0.72 ns (20% below 0.9 ns) on the routed layout. Both margins
+cover the sign-off's slow-corner wires, which run about a tenth over the
+layout's nominal extraction on long nets. The worst transition of each
+revision is reported against its repair target and its limit.

@@ -1,0 +1,109 @@
+================================================
+Hambledon-DDMC six-channel derivative integration
+================================================
+
+1 Block
+=======
+
+``ddmc6`` is the six-channel derivative of the block ``ddmc``. Its top cell
+and module are still named ``ddmc``, with ``NUM_CHANNELS`` = 6, and it holds
+twelve RM_IHPSG13_2P_512x32_c2_bm_bist macros. The interface specification,
+clocks, modes, port budgets and test structure are those of release 1.0 at
+six lanes, and the integration notes of release 1.0 hold for it except where
+this document differs. Both revisions, base and flight, are delivered as for
+release 1.0, the flight revision made by the same timing ECO on the routed
+base database.
+
+2 Differences from release 1.0
+==============================
+
+The differences that the chip sees are listed below.
+
+=====================  ===============================  ==================================
+Item                   Release 1.0 (``ddmc``)           Derivative (``ddmc6``)
+=====================  ===============================  ==================================
+channels               5                                6
+macros                 10                               12
+die (um)               3,009.60 x 1,504.44              3,289.44 x 1,644.30
+die area (um2)         4,527,763                        5,408,826
+core (um)              2,978.88 x 1,489.32              3,258.72 x 1,629.18
+``cor_valid``          5 bits                           6 bits
+``cor_data``           160 bits                         192 bits
+``win_valid``          5 bits                           6 bits
+``win_delay``          120 bits                         144 bits
+``win_doppler``        120 bits                         144 bits
+signal pins            500                              582
+supply stripes         TopMetal1, 6 um, 60 um pitch     the same over the longer die
+=====================  ===============================  ==================================
+
+The two blocks share a top cell name, so a chip uses one or the other.
+
+3 Pins
+======
+
+Pins keep release 1.0's layers, pitches and order: Metal3 at 1.68 um on the
+west and east edges and Metal2 at 1.92 um on the south edge, each lane
+together, lane 0 at the north end, each bus from its most significant bit at
+the north. The positions below are pin centres from the derivative's
+floorplan, and both revisions have the same pins. y is measured from the
+south edge and x from the west edge.
+
+=====  ================  ==========================  ====================
+Lane   First pin         Then, north to south        y (um)
+=====  ================  ==========================  ====================
+0      ``cor_valid[0]``  ``cor_data[31:0]``          1,313.34 to 1,259.58
+1      ``cor_valid[1]``  ``cor_data[63:32]``         1,257.90 to 1,204.14
+2      ``cor_valid[2]``  ``cor_data[95:64]``         1,202.46 to 1,148.70
+3      ``cor_valid[3]``  ``cor_data[127:96]``        495.60 to 441.84
+4      ``cor_valid[4]``  ``cor_data[159:128]``       440.16 to 386.40
+5      ``cor_valid[5]``  ``cor_data[191:160]``       384.72 to 330.96
+=====  ================  ==========================  ====================
+
+The east edge holds the window updates and the map stream.
+
+==========  ================  ==========================================================  ====================
+Group       First pin         Then, north to south                                        y (um)
+==========  ================  ==========================================================  ====================
+lane 0      ``win_valid[0]``  ``win_delay[23:0]``, ``win_doppler[23:0]``                  1,353.66 to 1,273.02
+lane 1      ``win_valid[1]``  ``win_delay[47:24]``, ``win_doppler[47:24]``                1,271.34 to 1,190.70
+lane 2      ``win_valid[2]``  ``win_delay[71:48]``, ``win_doppler[71:48]``                1,189.02 to 1,108.38
+lane 3      ``win_valid[3]``  ``win_delay[95:72]``, ``win_doppler[95:72]``                535.92 to 455.28
+lane 4      ``win_valid[4]``  ``win_delay[119:96]``, ``win_doppler[119:96]``              453.60 to 372.96
+lane 5      ``win_valid[5]``  ``win_delay[143:120]``, ``win_doppler[143:120]``            371.28 to 290.64
+map stream  ``dl_valid``      ``dl_first``, ``dl_last``, ``dl_ready``, ``dl_data[63:0]``  288.96 to 176.40
+==========  ================  ==========================================================  ====================
+
+The south edge pins are listed below from west to east.
+
+=========================================  =====================
+Pins, west to east                         x (um)
+=========================================  =====================
+``rst_core_n``, ``clk_core``               2,098.56 to 2,100.48
+``clk_dl``, ``rst_dl_n``                   3,113.76 to 3,115.68
+``scan_en``, ``test_mode``                 3,117.60 to 3,119.52
+``scan_in[i]``, ``scan_out[i]``, i = 0..7  3,121.44 to 3,150.24
+=========================================  =====================
+
+4 Macros
+========
+
+The macros stand in four rows of three columns. Their lower left corners are
+given below, in um from the die's lower left corner.
+
+======  =============================  ========  ===========  ===========
+Row     Contents                       y         Orientation  x of columns
+======  =============================  ========  ===========  ===========
+1       half 0 of lanes 0, 1, 2        1,416.97  N            115.20, 1,209.60, 2,304.00
+2       half 1 of lanes 0, 1, 2        825.15    FS           the same
+3       half 0 of lanes 3, 4, 5        599.38    N            the same
+4       half 1 of lanes 3, 4, 5        7.56      FS           the same
+======  =============================  ========  ===========  ===========
+
+5 Supplies
+==========
+
+The supply pins are the TopMetal1 stripes, as in release 1.0, repeated over
+the longer die. The chip feeds every stripe from its TopMetal2 grid. The
+sign-off IR figures of both revisions are in the run record of run r10, and
+the chip must hold the stripes within 2% of 1.2 V less the block's own drop,
+as for release 1.0.
