@@ -418,14 +418,16 @@ delay of each tree at the slow corner in shift mode, where all three are timed
 from their ports, and fails above a depth of 8 stages or an insertion delay of
 3 ns.
 
-The trees do not survive timing repair unchanged. In shift mode a reset
-enters at its port, whose earliest change is at the clock edge, and every
-flop's removal check asks it to arrive after the flop's clock, about 1.7 to
-2.7 ns later at the slow corner. Hold repair meets that by downsizing the
-tree's buffers and adding buffer chains at the leaves, as the repair step did
-in release 1.0. ``scan_en`` needs less, since its loads are data pins. A tree
-whose delay matches the clock tree's latency at its root, so that the leaves
-need no repair, is not yet built.
+The trees do not survive timing repair unchanged. The sizing pass of the
+repair after the clock tree sizes most of their buffers down, and hold repair
+adds buffer chains at some leaves. In shift mode a reset enters at its port,
+whose earliest change is at the clock edge, and each flop's removal check asks
+it to arrive after that flop's clock, 1.7 to 2.7 ns later at the slow corner.
+The east units' flops have the latest clocks, and the longest chains end
+there. ``scan_en`` needs less, since its loads are data pins. A delay line of
+three delay cells at the core reset's root, tried on a development layout,
+left the tree at 32 stages and 5.03 ns, so a tree that needs no repair at its
+leaves is not yet built.
 
 Tie cells are kept whole through global placement, buffers behind them are
 removed, and each load then gets a tie cell of its own. A constant carried on

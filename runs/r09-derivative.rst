@@ -123,5 +123,17 @@ core reset    8,649    1,239     5
 dl reset      83       14        3
 ============  =======  ========  ======
 
+**Reset tree.** The tree report on the last development layout gave the
+core reset 36 stages and a worst insertion delay of 5.71 ns, ``scan_en`` 10
+stages and 3.00 ns and the downlink reset 12 stages and 2.58 ns, against
+limits of 8 stages and 3 ns. On release 1.0's layout of r07 the same report
+gives 20 stages and 4.28 ns for the core reset and 24 stages and 7.96 ns for
+``scan_en``. The repair after the clock tree sized 2,337 cells down, the
+trees' buffers among them, and hold repair added chains at the leaves for the
+shift-mode removal checks, the longest at the packer's flops, whose clocks
+arrive last. A delay line of three ``sg13g2_dlygate4sd3_1`` at the core
+reset's root and two at the downlink reset's was tried on the development
+layout and gave 32 stages and 5.03 ns, 10 stages and 2.27 ns. It was not kept.
+
 Not run on the development layouts: DRC, LVS, gate-level simulation and the
 sign-off's own equivalence run, which r10 runs.
