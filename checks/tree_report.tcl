@@ -64,7 +64,7 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------
 proc stage_output {inst} {
   set master [[$inst getMaster] getName]
-  if {[string match sg13g2_buf_* $master]} {
+  if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
     return [$inst findITerm X]
   }
   if {[string match sg13g2_inv_* $master]} {

@@ -290,10 +290,10 @@ and release 1.0 is left as it was released.
        ``scan_en`` went from 24 stages and 7.96 ns (release 1.0, r07) to 10
        stages and 3.00 ns. The core reset's tree is rebuilt by hold repair
        for the shift-mode removal checks, to 36 stages and 5.71 ns (20
-       stages and 4.28 ns in r07), and fails the report. A root delay of
-       three delay cells, tried on a development layout (r09), left 32
-       stages and 5.03 ns. The leaves with the latest clocks, in the east
-       region, need the most delay.
+       stages and 4.28 ns in r07), and fails the report. Root delays of
+       three and of six delay cells, the second with the trees held from
+       resizing, tried on development layouts (r09), left 32 stages and
+       5.03 ns, and 31 stages and 7.40 ns.
      - tree report on both derivative revisions, run r10, where it fails
    * - G3
      - In the 1.0 final layout the east quarter of the die carries no macros

@@ -133,7 +133,12 @@ trees' buffers among them, and hold repair added chains at the leaves for the
 shift-mode removal checks, the longest at the packer's flops, whose clocks
 arrive last. A delay line of three ``sg13g2_dlygate4sd3_1`` at the core
 reset's root and two at the downlink reset's was tried on the development
-layout and gave 32 stages and 5.03 ns, 10 stages and 2.27 ns. It was not kept.
+layout and gave 32 stages and 5.03 ns, 10 stages and 2.27 ns. A second try
+with six and three delay cells and the trees' cells held from resizing gave
+31 stages and 7.40 ns, and 13 stages and 3.66 ns, while ``scan_en`` came to
+10 stages and 2.78 ns. Neither was kept. The stage counts of both tries
+include the delay cells, which the tree report now follows as it follows
+buffers.
 
 Not run on the development layouts: DRC, LVS, gate-level simulation and the
 sign-off's own equivalence run, which r10 runs.
