@@ -136,9 +136,9 @@ reset's root and two at the downlink reset's was tried on the development
 layout and gave 32 stages and 5.03 ns, 10 stages and 2.27 ns. A second try
 with six and three delay cells and the trees' cells held from resizing gave
 31 stages and 7.40 ns, and 13 stages and 3.66 ns, while ``scan_en`` came to
-10 stages and 2.78 ns. Neither was kept. The stage counts of both tries
-include the delay cells, which the tree report now follows as it follows
-buffers.
+10 stages and 2.78 ns. Neither was kept. The tree report now follows delay
+cells as it follows buffers, and the second try was measured that way. The
+first was measured before, and its figures may leave the delay line out.
 
 Not run on the development layouts: DRC, LVS, gate-level simulation and the
 sign-off's own equivalence run, which r10 runs.
