@@ -251,10 +251,12 @@ foreach inst $macro_insts {
   set x2 [expr {[$box xMax] / double($dbu)}]
   if {[$inst getOrient] eq "R0"} {
     set y2 [expr {[$box yMin] / double($dbu)}]
-    add_hard_blockage $block $dbu $x1 [expr {$y2 - $macro_pin_keepout}] $x2 $y2
+    add_hard_blockage $block $dbu [expr {$x1 - $macro_keepout_overhang}] [expr {$y2 - $macro_pin_keepout}] \
+      [expr {$x2 + $macro_keepout_overhang}] $y2
   } else {
     set y1 [expr {[$box yMax] / double($dbu)}]
-    add_hard_blockage $block $dbu $x1 $y1 $x2 [expr {$y1 + $macro_pin_keepout}]
+    add_hard_blockage $block $dbu [expr {$x1 - $macro_keepout_overhang}] $y1 \
+      [expr {$x2 + $macro_keepout_overhang}] [expr {$y1 + $macro_pin_keepout}]
   }
 }
 

@@ -175,6 +175,16 @@ detailed_placement
 global_route -start_incremental
 global_route -end_incremental
 set antenna_count [check_antennas -report_file $report_dir/global_antenna.rpt]
+# A diode's own reroute can leave a net over, which a second round mends
+for {set round 2} {$antenna_count != 0 && $round <= 3} {incr round} {
+  puts "ROUTE $antenna_count antenna violations on the global routes, repair round $round"
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  global_connect
+  detailed_placement
+  global_route -start_incremental
+  global_route -end_incremental
+  set antenna_count [check_antennas -report_file $report_dir/global_antenna.rpt]
+}
 if {$antenna_count != 0} {
   puts "ROUTE FAIL: $antenna_count antenna violations remain on the global routes"
   exit 1

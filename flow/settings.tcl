@@ -63,6 +63,7 @@ set west_region_density  0.45
 set min_east_region      150.0
 set macro_halo           2.0
 set macro_pin_keepout    5.0
+set macro_keepout_overhang 0.0
 # Columns packed from the west with gaps of column_gap, all of each gap
 # blocked beside the macro rows
 set east_region_spread   0
@@ -124,6 +125,7 @@ set signal_tree_fanout   8
 set signal_tree_leaf_master   sg13g2_buf_4
 set signal_tree_branch_master sg13g2_buf_8
 set signal_tree_root_master   sg13g2_buf_16
+set signal_tree_held_leaves   {}
 # Transition repair works to the limit itself unless a margin is given,
 # and runs once more on the global routes if asked.
 set repair_design_options {}

@@ -20,6 +20,10 @@ set east_region_spread   1
 set east_region_density  0.25
 set column_channel       50.0
 set east_unit_pattern    {^(u_packer|u_stream_fifo|u_downlink)[./]|^win_out_}
+# With the gaps beside the macros open, a cell row can pass a macro's pin
+# edge corner, whose NWell then leaves less than the 1.8 um of PWell that
+# rule NW.b1 asks. The pin side keep-out reaches past both corners.
+set macro_keepout_overhang 3.0
 
 # ----------------------------------------------------------------
 # Placement
@@ -27,6 +31,7 @@ set east_unit_pattern    {^(u_packer|u_stream_fifo|u_downlink)[./]|^win_out_}
 # Both resets and scan enable get planned trees of at most eight loads
 # a stage, in place of the repair step's chains.
 set signal_tree_roots    {u_core_reset u_dl_reset scan_en}
+set signal_tree_held_leaves {scan_en}
 # Transition is repaired to 10 % below the limit, on the placement and
 # again on the global routes, to leave room for the detailed routes.
 set repair_design_options {-slew_margin 10}

@@ -199,6 +199,16 @@ foreach root $signal_tree_roots {
     }
     set loads $next
   }
+  # Leaf nets of the listed trees are local and already meet transition.
+  # They are kept from timing repair, which would otherwise hang
+  # inverter chains on them that its own timer cannot see.
+  if {$root in $signal_tree_held_leaves} {
+    foreach leaf_net [$block getNets] {
+      if {[string match ${prefix}_tree1_net* [$leaf_net getName]]} {
+        $leaf_net setDoNotTouch 1
+      }
+    }
+  }
   puts [format "TREE %s from net %s: %d loads, %d buffers in %d levels" \
     $root [$net getName] [llength $sinks] $buffer_count $level]
 }

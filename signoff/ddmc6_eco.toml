@@ -35,9 +35,10 @@ vars = { HOLD_UNCERTAINTY_NS = "0.06", MAX_TRANSITION_NS = "0.9" }
 [frozen]
 start  = "build/ddmc6/final.def"
 keep   = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["gen_lane[1].u_lane.u_compress._0751_", "gen_lane[3].u_lane.u_compress._0758_",
-          "u_dl_reset._02_", "rebuffer277", "rebuffer4053", "rebuffer4385",
-          "gen_lane[2].u_lane.u_half1.u_macro_9258", "load_slew13991", "remap17475", "hold18079"]
+except = ["rebuffer447", "rebuffer547", "rebuffer1464", "rebuffer4390", "rebuffer4486",
+          "rebuffer5970", "load_slew13918", "load_slew13947", "load_slew13953", "load_slew13982",
+          "rebuffer15446", "remap16272", "remap16336", "remap16342", "load_slew17234",
+          "load_slew17243", "hold17676"]
 reason = "cells moved by legalization alone, each less than 5 um, to make room for the ECO's resized drivers and hold buffers, as its change report lists"
 
 # ----------------------------------------------------------------
