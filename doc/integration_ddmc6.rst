@@ -1,6 +1,6 @@
-================================================
+=================================================
 Hambledon-DDMC six-channel derivative integration
-================================================
+=================================================
 
 1 Block
 =======

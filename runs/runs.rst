@@ -19,6 +19,9 @@ r06    closure, base revision              sign-off   +1.329    0         +0.068
 r06    closure, flight revision            sign-off   +1.330    0         +0.092    0         0    846,454
 r07    r06 again, from an empty build      sign-off   +1.329    0         +0.068    0         0    844,714
 r08    release runs of both revisions      release    +1.329    0         +0.068    0         0    844,714
+r09    ddmc6 development, base             sign-off   +0.847    0         +0.024    0         n/a  n/a
+r09    ddmc6 development, flight           sign-off   +0.914    0         +0.071    0         n/a  n/a
+r10    ddmc6 clean run, base               sign-off   +0.970    0         +0.041    0         6    1,032,637
 =====  ==================================  =========  ========  ========  ========  ========  ===  ==============
 
 The synthesis slack of r01 is the synthesis tool's own layout estimate for
@@ -27,3 +30,10 @@ r02 is the layout report's design area less the macros. The rows of r07 and
 r08 give the base revision; their flight figures equal those of r06. Runs r07
 and r08 are described in the record of r06 and in the release notes, and
 their sign-off verdicts are in ``excerpts/``.
+
+The rows of r09 are the last development layout of the derivative (commit
+0611e76), judged by the sign-off's timing, transition and frozen groups only,
+without DRC. Run r10 rebuilt the derivative from an empty ``build/`` on commit
+f847e07, and its base revision failed one DRC rule (NW.b1, 6 markers). Its
+flight revision was not signed off. Run r11, the clean run after the fix, had
+not ended when these records were written.
