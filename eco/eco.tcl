@@ -27,7 +27,7 @@ set move_cap_um                5.0
 # rules. The margins cover the sign-off's corner wires, whose slow
 # corner runs about a tenth over nominal on long nets.
 set eco_hold_margin            0.05
-set eco_slew_margin            20
+set eco_slew_margin            $eco_transition_margin
 set eco_crowding_rounds        4
 
 # ----------------------------------------------------------------

@@ -159,6 +159,12 @@ set sram_clock_drivers   {sg13g2_buf_4 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8 sg
 set hold_margin          0.1
 
 # ----------------------------------------------------------------
+# Late change ECO
+# ----------------------------------------------------------------
+# Transition is repaired this many percent below the ECO's limit.
+set eco_transition_margin 20
+
+# ----------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------
 set min_routing_layer    Metal2

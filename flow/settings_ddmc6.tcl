@@ -47,3 +47,10 @@ set repair_free_ports    {scan_en}
 # early on the longer die.
 set sram_clock_drivers   {sg13g2_buf_4 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16
                           sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+# ----------------------------------------------------------------
+# Late change ECO
+# ----------------------------------------------------------------
+# Long nets of the longer die read up to a third over the ECO's own
+# extraction at the sign-off's slow corner.
+set eco_transition_margin 35

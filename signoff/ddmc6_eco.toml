@@ -35,10 +35,20 @@ vars = { HOLD_UNCERTAINTY_NS = "0.06", MAX_TRANSITION_NS = "0.9" }
 [frozen]
 start  = "build/ddmc6/final.def"
 keep   = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["rebuffer447", "rebuffer547", "rebuffer1464", "rebuffer4390", "rebuffer4486",
-          "rebuffer5970", "load_slew13918", "load_slew13947", "load_slew13953", "load_slew13982",
-          "rebuffer15446", "remap16272", "remap16336", "remap16342", "load_slew17234",
-          "load_slew17243", "hold17676"]
+except = ["gen_lane[1].u_lane.u_accumulate._0733_", "gen_lane[2].u_lane.u_peak._1164_",
+          "gen_lane[3].u_lane.u_config._0643_", "gen_lane[4].u_lane._0886_",
+          "gen_lane[4].u_lane.u_accumulate._0567_", "gen_lane[4].u_lane.u_compress._0770_",
+          "gen_lane[4].u_lane.u_compress._1213_", "gen_lane[5].u_lane.u_compress._1201_",
+          "rebuffer148", "rebuffer179", "rebuffer280", "rebuffer447", "rebuffer546", "rebuffer680",
+          "rebuffer684", "rebuffer1464", "rebuffer2311", "rebuffer4390", "rebuffer4437",
+          "rebuffer4486", "rebuffer5970", "rebuffer5972", "rebuffer6195",
+          "gen_lane[5].u_lane.u_half0.u_macro_10408", "output13674", "load_slew13918",
+          "load_slew13947", "load_slew13950", "load_slew13953", "load_slew13954", "load_slew13982",
+          "load_slew13983", "load_slew14328", "load_slew14429", "load_slew14433", "rebuffer15446",
+          "rebuffer15467", "rebuffer15584", "rebuffer15837", "rebuffer15874", "rebuffer15908",
+          "remap16272", "remap16342", "remap16348", "load_slew17230", "load_slew17233",
+          "load_slew17234", "load_slew17235", "load_slew17242", "load_slew17243", "load_slew17249",
+          "hold17676"]
 reason = "cells moved by legalization alone, each less than 5 um, to make room for the ECO's resized drivers and hold buffers, as its change report lists"
 
 # ----------------------------------------------------------------
