@@ -103,8 +103,19 @@ registers by 0.511 ns, over the 0.5 ns bound, with the slowest allowed driver
 (``sg13g2_dlygate4sd2_1``). The derivative adds ``sg13g2_dlygate4sd3_1`` to the
 drivers. The leads at extraction are now 0.403 to 0.475 ns.
 
-4 Last development layout
-=========================
+**Corners and flight transition.** After the clean run r10 failed NW.b1, the
+pin-side keep-out was extended past the macro corners, timing repair hung
+inverter chains on ``scan_en``'s leaf nets that it could not time (9 pins up
+to 1.62 ns), so those nets are now held from it, and a second antenna round
+was added on the global routes. On that layout (commit 0611e76) the base
+passed transition at 1.193 ns, setup at +0.847 ns and hold at +0.024 ns. The
+flight revision read two pins at 0.944 ns against 0.9 ns with the ECO's 20%
+margin. With 35% (commit e8b03c7) it changed 1.25% of instances (695 of
+55,543), moved 52 cells by 4.48 um at most, and passed transition (0.853 ns),
+setup (+0.914 ns), hold (+0.071 ns) and the frozen checks.
+
+4 Last development layout before r10
+====================================
 
 On the last development layout (the files of commit 0ebfc96) the base passed
 these groups of the sign-off: lock, design, size, placement, antenna,

@@ -32,7 +32,7 @@ and r08 are described in the record of r06 and in the release notes, and
 their sign-off verdicts are in ``excerpts/``.
 
 The rows of r09 are the last development layout of the derivative (commit
-0611e76), judged by the sign-off's timing, transition and frozen groups only,
+e8b03c7), judged by the sign-off's timing, transition and frozen groups only,
 without DRC. Run r10 rebuilt the derivative from an empty ``build/`` on commit
 f847e07, and its base revision failed one DRC rule (NW.b1, 6 markers). Its
 flight revision was not signed off. Run r11, the clean run after the fix, had
