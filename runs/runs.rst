@@ -35,5 +35,7 @@ The rows of r09 are the last development layout of the derivative (commit
 e8b03c7), judged by the sign-off's timing, transition and frozen groups only,
 without DRC. Run r10 rebuilt the derivative from an empty ``build/`` on commit
 f847e07, and its base revision failed one DRC rule (NW.b1, 6 markers). Its
-flight revision was not signed off. Run r11, the clean run after the fix, had
-not ended when these records were written.
+flight revision was not signed off. A clean run started on commit 0611e76
+was stopped in its base sign-off to take the ECO margin of commit e8b03c7.
+Run r11, the clean run on commit d93a8b4, had not ended when these records
+were written.
