@@ -16,9 +16,9 @@ The one failing item was a rule of the kit's well deck::
 
 The run was stopped after the base revision's own checks, so the flight
 revision has no clean sign-off from it. Release 1.0's layouts were rebuilt
-from empty folders on the same commit and again on commit 0611e76, and their
-final DEF and netlists of both revisions are byte-equal to those of r07 each
-time. The sign-off log's verdict lines are in ``excerpts/r10-ddmc6-signoff.txt``.
+from empty folders on the same commit and again on commit 0611e76, and the
+flight revision once more on commit d93a8b4. Their final DEF and netlists are
+byte-equal to those of r07 each time. The sign-off log's verdict lines are in ``excerpts/r10-ddmc6-signoff.txt``.
 
 1 Cause
 =======
