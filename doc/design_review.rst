@@ -293,7 +293,9 @@ and release 1.0 is left as it was released.
        stages and 4.28 ns in r07), and fails the report. Root delays of
        three and of six delay cells, the second with the trees held from
        resizing, tried on development layouts (r09), left 32 stages and
-       5.03 ns, and 31 stages and 7.40 ns.
+       5.03 ns, and 31 stages and 7.40 ns. On the layout of commit 0611e76,
+       counting delay cells, the core reset has 45 stages and 6.33 ns and
+       ``scan_en`` 13 stages and 3.61 ns.
      - tree report on both derivative revisions, run r10, where it fails
    * - G3
      - In the 1.0 final layout the east quarter of the die carries no macros

@@ -151,5 +151,11 @@ with six and three delay cells and the trees' cells held from resizing gave
 cells as it follows buffers, and the second try was measured that way. The
 first was measured before, and its figures may leave the delay line out.
 
+On the layout of commit 0611e76, whose base r11 rebuilds, the report (now
+following delay cells) gives the core reset 45 stages and 6.33 ns, the
+downlink reset 16 stages and 4.75 ns and ``scan_en`` 13 stages and 3.61 ns.
+The earlier figures of this section were taken before the report followed
+delay cells, which hold repair uses, so they count fewer stages.
+
 Not run on the development layouts: DRC, LVS, gate-level simulation and the
 sign-off's own equivalence run, which r10 runs.
