@@ -95,8 +95,8 @@ configuration, nor the derivative's hand-off views have been made.
 2 Open items
 ------------
 
-- The well rule NW.b1 of the base revision (r10), fixed in the flow and not
-  yet checked by a DRC run.
+- The well rule NW.b1 of the base revision (r10) is fixed: the base
+  revision gave SIGNOFF PASS in the clean run r11 (commit d93a8b4).
 - The flight revision's whole sign-off and both ``--release`` runs.
 - The hand-off views of both derivative revisions and their read-back check,
   which ``make record-ddmc6`` builds after the sign-offs.

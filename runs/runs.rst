@@ -22,6 +22,7 @@ r08    release runs of both revisions      release    +1.329    0         +0.068
 r09    ddmc6 development, base             sign-off   +0.847    0         +0.024    0         n/a  n/a
 r09    ddmc6 development, flight           sign-off   +0.914    0         +0.071    0         n/a  n/a
 r10    ddmc6 clean run, base               sign-off   +0.970    0         +0.041    0         6    1,032,637
+r11    ddmc6 clean run, base               sign-off   +0.847    0         +0.024    0         0    1,027,880
 =====  ==================================  =========  ========  ========  ========  ========  ===  ==============
 
 The synthesis slack of r01 is the synthesis tool's own layout estimate for
@@ -37,5 +38,7 @@ without DRC. Run r10 rebuilt the derivative from an empty ``build/`` on commit
 f847e07, and its base revision failed one DRC rule (NW.b1, 6 markers). Its
 flight revision was not signed off. A clean run started on commit 0611e76
 was stopped in its base sign-off to take the ECO margin of commit e8b03c7.
-Run r11, the clean run on commit d93a8b4, had not ended when these records
-were written.
+Run r11, the clean run on commit d93a8b4, gave SIGNOFF PASS for the base
+revision (29 checks, DRC and LVS clean, ``excerpts/r11-ddmc6-signoff.txt``),
+recorded in ``signoff.csv``. Its flight revision, own checks and views had not
+ended when this row was written.
