@@ -126,6 +126,20 @@ set signal_tree_leaf_master   sg13g2_buf_4
 set signal_tree_branch_master sg13g2_buf_8
 set signal_tree_root_master   sg13g2_buf_16
 set signal_tree_held_leaves   {}
+# Loads a stage above the leaves; the distance from a root's driver past
+# which the root gets a trunk, and the longest wire between the trunk's
+# repeaters (0: no trunks)
+set signal_tree_upper_fanout  8
+# Widest spread of a leaf buffer's loads, width plus height (0: any)
+set signal_tree_leaf_span     0
+set signal_tree_trunk_start   100.0
+set signal_tree_trunk_distance 0
+# Planned transition at the trees' loads, for which each buffer is sized
+# from signal_tree_sizes (0: no sizing), and whether the trees' cells and
+# nets above the leaves are kept from the repair steps
+set signal_tree_slew          0
+set signal_tree_sizes         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set signal_tree_held          0
 # Transition repair works to the limit itself unless a margin is given,
 # and runs once more on the global routes if asked.
 set repair_design_options {}

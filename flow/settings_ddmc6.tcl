@@ -28,10 +28,22 @@ set macro_keepout_overhang 3.0
 # ----------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------
-# Both resets and scan enable get planned trees of at most eight loads
-# a stage, in place of the repair step's chains.
+# Both resets and scan enable get planned trees, in place of the repair
+# step's chains: eight loads a leaf, spread over no more than 150 um
+# (width plus height), and six a stage above, which keeps each tree to
+# five levels; each buffer keeps its planned size or grows
+# until its loads see at most 0.5 ns; a root more than 100 um from its
+# driver gets a trunk, a buffer beside the driver and repeaters no more
+# than 700 um apart; and the trees are kept
+# from the repair steps, which otherwise took the core reset's tree apart
+# into chains of up to 45 stages.
 set signal_tree_roots    {u_core_reset u_dl_reset scan_en}
 set signal_tree_held_leaves {scan_en}
+set signal_tree_upper_fanout   6
+set signal_tree_leaf_span      150.0
+set signal_tree_trunk_distance 700.0
+set signal_tree_slew           0.5
+set signal_tree_held           1
 # Transition is repaired to 10 % below the limit, on the placement and
 # again on the global routes, to leave room for the detailed routes.
 set repair_design_options {-slew_margin 10}

@@ -89,20 +89,27 @@ proc iterm_point {iterm dbu} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# Groups of at most fanout loads, split at the median of the longer side
-proc tree_groups {loads fanout} {
-  if {[llength $loads] <= $fanout} {
-    return [list $loads]
-  }
+# Groups of at most fanout loads, split at the median of the longer side.
+# With a span given, a group whose loads spread wider than it (width plus
+# height) is split further, so that no load hangs far from its buffer.
+proc tree_groups {loads fanout {span 0}} {
   set xs [lmap load $loads {lindex $load 0}]
   set ys [lmap load $loads {lindex $load 1}]
   set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] <= $fanout && ($span <= 0 || [llength $loads] == 1 || $width + $height <= $span)} {
+    return [list $loads]
+  }
   set axis [expr {$width >= $height ? 0 : 1}]
   set sorted [lsort -real -index $axis $loads]
-  set group_count [expr {([llength $sorted] + $fanout - 1) / $fanout}]
-  set half [expr {$fanout * ($group_count / 2)}]
-  return [concat [tree_groups [lrange $sorted 0 $half-1] $fanout] [tree_groups [lrange $sorted $half end] $fanout]]
+  if {[llength $sorted] <= $fanout} {
+    set half [expr {[llength $sorted] / 2}]
+  } else {
+    set group_count [expr {([llength $sorted] + $fanout - 1) / $fanout}]
+    set half [expr {$fanout * ($group_count / 2)}]
+  }
+  return [concat [tree_groups [lrange $sorted 0 $half-1] $fanout $span] \
+    [tree_groups [lrange $sorted $half end] $fanout $span]]
 }
 
 # ----------------------------------------------------------------
@@ -178,10 +185,12 @@ foreach root $signal_tree_roots {
   set prefix [string map {/ _ . _ [ _ ] _} $root]
   set level 0
   set buffer_count 0
+  set tree_buffers {}
   while {[llength $loads] > 1 || $level == 0} {
     incr level
     set master [expr {$level == 1 ? $signal_tree_leaf_master : $signal_tree_branch_master}]
-    set groups [tree_groups $loads $signal_tree_fanout]
+    set fanout [expr {$level == 1 ? $signal_tree_fanout : $signal_tree_upper_fanout}]
+    set groups [tree_groups $loads $fanout [expr {$level == 1 ? $signal_tree_leaf_span : 0}]]
     if {[llength $groups] == 1} {
       set master $signal_tree_root_master
     }
@@ -195,9 +204,115 @@ foreach root $signal_tree_roots {
         set buffer_name [get_full_name $buffer]
       }
       lappend next [list $x $y "$buffer_name/A"]
+      lappend tree_buffers [list $level $buffer_name $master]
       incr buffer_count
     }
     set loads $next
+  }
+
+  # A root far from its driver gets a trunk: a buffer beside the driver
+  # and repeaters on to the root, so that the long wire has strong
+  # drivers of its own.
+  if {$signal_tree_trunk_distance > 0} {
+    set top_load [lindex $loads 0]
+    set driver_point ""
+    set port [$block findBTerm $root]
+    if {$port ne "NULL"} {
+      set pin_box [$port getBBox]
+      set driver_point [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
+        [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
+    } else {
+      set driver [tree_driver $net]
+      if {$driver ne ""} {
+        set driver_point [iterm_point $driver $dbu]
+      }
+    }
+    if {$driver_point ne ""} {
+      lassign $driver_point driver_x driver_y
+      set distance [expr {abs($driver_x - [lindex $top_load 0]) + abs($driver_y - [lindex $top_load 1])}]
+      if {$distance > $signal_tree_trunk_start} {
+        # Repeaters at even steps from the driver to the root, none of
+        # the trunk's wires longer than trunk_distance
+        set segments [expr {int(ceil($distance / $signal_tree_trunk_distance))}]
+        set load_pin [lindex $top_load 2]
+        for {set step [expr {$segments - 1}]} {$step >= 0} {incr step -1} {
+          set x [expr {$driver_x + ([lindex $top_load 0] - $driver_x) * $step / double($segments)}]
+          set y [expr {$driver_y + ([lindex $top_load 1] - $driver_y) * $step / double($segments)}]
+          incr level
+          set buffer [insert_buffer -buffer_cell $signal_tree_root_master -load_pins [list $load_pin] \
+            -location [list $x $y] -buffer_name ${prefix}_trunk -net_name ${prefix}_trunk_net]
+          if {[catch {$buffer getName} buffer_name]} {
+            set buffer_name [get_full_name $buffer]
+          }
+          lappend tree_buffers [list $level $buffer_name $signal_tree_root_master]
+          set load_pin "$buffer_name/A"
+          incr buffer_count
+        }
+        puts [format "TREE %s: %d trunk buffers from the driver to the root, %.0f um" $root $segments $distance]
+      }
+    }
+  }
+
+  # Sizing from the leaves up: each buffer keeps its planned size or
+  # takes the next larger one until its loads see at most the planned
+  # transition, so that the trees meet transition by construction and
+  # the repair step has no cause to restructure them.
+  if {$signal_tree_slew > 0} {
+    set free_port [expr {[$block findBTerm $root] ne "NULL"}]
+    if {$free_port} {
+      unset_case_analysis [get_ports $root]
+    }
+    estimate_parasitics -placement
+    set worst_slew 0.0
+    foreach entry [lsort -integer -index 0 $tree_buffers] {
+      set buffer_name [lindex $entry 1]
+      set inst [$block findInst $buffer_name]
+      set output [$inst findITerm X]
+      set load_pins {}
+      foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend load_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+      set first [lsearch -exact $signal_tree_sizes [lindex $entry 2]]
+      if {$first < 0} {
+        tree_fail "planned buffer [lindex $entry 2] is not among the tree sizes"
+      }
+      foreach master [lrange $signal_tree_sizes $first end] {
+        replace_cell $buffer_name $master
+        set slew 0.0
+        foreach load_pin $load_pins {
+          set slew [expr {max($slew, [get_property [get_pins $load_pin] slew_max])}]
+        }
+        if {$slew <= $signal_tree_slew} {
+          break
+        }
+      }
+      set worst_slew [expr {max($worst_slew, $slew)}]
+      set entry_level [lindex $entry 0]
+      if {![info exists level_slew($entry_level)] || $slew > $level_slew($entry_level)} {
+        set level_slew($entry_level) $slew
+      }
+    }
+    if {$free_port} {
+      set_case_analysis 0 [get_ports $root]
+    }
+    puts [format "TREE %s: buffers sized for %.2f ns, worst transition at a tree load %.3f ns" \
+      $root $signal_tree_slew $worst_slew]
+    puts "TREE $root: worst transition by level [lmap {key value} [array get level_slew] {format %s:%.3f $key $value}]"
+    array unset level_slew
+  }
+
+  # Held trees: every buffer and net of the tree is kept from the repair
+  # steps, which would otherwise take the tree apart and rebuild it as
+  # chains. The tree's delay is longer than the spread of the clock's
+  # arrivals, so removal is met without hold buffers on its leaves.
+  if {$signal_tree_held} {
+    foreach entry $tree_buffers {
+      set inst [$block findInst [lindex $entry 1]]
+      $inst setDoNotTouch 1
+      [[$inst findITerm X] getNet] setDoNotTouch 1
+    }
   }
   # Leaf nets of the listed trees are local and already meet transition.
   # They are kept from timing repair, which would otherwise hang
