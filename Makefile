@@ -93,6 +93,7 @@ signoff:
 	$(MAKE) own-checks-base || status=1; \
 	$(MAKE) equiv-final equiv-bad || status=1; \
 	$(MAKE) eco-gds || status=1; \
+	$(if $(ECO_EXCEPT_$(BLOCK)),$(MAKE) $(ECO_EXCEPT_$(BLOCK)) || status=1;) \
 	{ $(call signoff_run,$(ECO_CONFIG),$(BLOCK)_eco); } || status=1; \
 	$(MAKE) eco-report || status=1; \
 	$(MAKE) own-checks-eco || status=1; \

@@ -45,3 +45,21 @@ eco-signoff-quick: $(ECO_DIR)/final.gds
 
 eco-signoff: $(ECO_DIR)/final.gds
 	status=0; signoff run $(ECO_CONFIG) -j $(JOBS) || status=1; $(MAKE) eco-report || status=1; exit $$status
+
+# ----------------------------------------------------------------
+# Frozen-layout exceptions
+# ----------------------------------------------------------------
+# The derivative's ECO configuration names the cells that legalization
+# moved, as a list generated from the change report. The check fails
+# when the list and the report differ, and must fail on each bad case.
+ECO_EXCEPT_ddmc6 = eco-except eco-except-bad
+
+.PHONY: eco-except eco-except-bad eco-except-write
+eco-except: $(ECO_DIR)/final.def
+	python3 eco/frozen_except.py --check $(ECO_DIR)/reports/eco_changes.rpt $(ECO_CONFIG)
+
+eco-except-bad:
+	python3 eco/frozen_except.py --self-test tests/cases/frozen_except_bad
+
+eco-except-write: $(ECO_DIR)/final.def
+	python3 eco/frozen_except.py --write $(ECO_DIR)/reports/eco_changes.rpt $(ECO_CONFIG)

@@ -35,20 +35,65 @@ vars = { HOLD_UNCERTAINTY_NS = "0.06", MAX_TRANSITION_NS = "0.9" }
 [frozen]
 start  = "build/ddmc6/final.def"
 keep   = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["gen_lane[1].u_lane.u_accumulate._0733_", "gen_lane[2].u_lane.u_peak._1164_",
-          "gen_lane[3].u_lane.u_config._0643_", "gen_lane[4].u_lane._0886_",
-          "gen_lane[4].u_lane.u_accumulate._0567_", "gen_lane[4].u_lane.u_compress._0770_",
-          "gen_lane[4].u_lane.u_compress._1213_", "gen_lane[5].u_lane.u_compress._1201_",
-          "rebuffer148", "rebuffer179", "rebuffer280", "rebuffer447", "rebuffer546", "rebuffer680",
-          "rebuffer684", "rebuffer1464", "rebuffer2311", "rebuffer4390", "rebuffer4437",
-          "rebuffer4486", "rebuffer5970", "rebuffer5972", "rebuffer6195",
-          "gen_lane[5].u_lane.u_half0.u_macro_10408", "output13674", "load_slew13918",
-          "load_slew13947", "load_slew13950", "load_slew13953", "load_slew13954", "load_slew13982",
-          "load_slew13983", "load_slew14328", "load_slew14429", "load_slew14433", "rebuffer15446",
-          "rebuffer15467", "rebuffer15584", "rebuffer15837", "rebuffer15874", "rebuffer15908",
-          "remap16272", "remap16342", "remap16348", "load_slew17230", "load_slew17233",
-          "load_slew17234", "load_slew17235", "load_slew17242", "load_slew17243", "load_slew17249",
-          "hold17676"]
+# begin: moved cells, written by eco/frozen_except.py from the ECO change report
+except = [
+  "gen_lane[0].u_lane._0981_",
+  "gen_lane[1].u_lane.u_accumulate._0697_",
+  "gen_lane[1].u_lane.u_accumulate._0741_",
+  "gen_lane[4].u_lane._0886_",
+  "gen_lane[5].u_lane._1017_",
+  "gen_lane[5].u_lane.u_accumulate._0524_",
+  "gen_lane[5].u_lane.u_peak._1268_",
+  "rebuffer276",
+  "rebuffer280",
+  "rebuffer444",
+  "rebuffer447",
+  "rebuffer449",
+  "rebuffer2450",
+  "rebuffer3206",
+  "rebuffer3213",
+  "rebuffer3356",
+  "rebuffer3581",
+  "rebuffer4462",
+  "rebuffer4494",
+  "rebuffer5996",
+  "rebuffer6098",
+  "rebuffer6538",
+  "gen_lane[2].u_lane.u_half1.u_macro_9219",
+  "gen_lane[2].u_lane.u_half1.u_macro_9287",
+  "gen_lane[2].u_lane.u_half1.u_macro_9362",
+  "gen_lane[5].u_lane.u_half0.u_macro_10444",
+  "gen_lane[5].u_lane.u_half0.u_macro_10474",
+  "gen_lane[5].u_lane.u_half0.u_macro_10478",
+  "gen_lane[5].u_lane.u_half0.u_macro_10520",
+  "load_slew14162",
+  "load_slew14200",
+  "load_slew14218",
+  "load_slew14228",
+  "rebuffer14966",
+  "rebuffer14978",
+  "rebuffer15121",
+  "rebuffer15172",
+  "rebuffer15303",
+  "rebuffer15316",
+  "remap15622",
+  "remap15647",
+  "remap15662",
+  "remap15691",
+  "remap15729",
+  "remap15822",
+  "remap15826",
+  "load_slew16384",
+  "load_slew16385",
+  "load_slew16389",
+  "load_slew16403",
+  "load_slew16893",
+  "load_slew17030",
+  "load_slew17212",
+  "hold17647",
+  "hold17720",
+]
+# end: moved cells
 reason = "cells moved by legalization alone, each less than 5 um, to make room for the ECO's resized drivers and hold buffers, as its change report lists"
 
 # ----------------------------------------------------------------
