@@ -271,32 +271,39 @@ and release 1.0 is left as it was released.
        (``remap13892/B1``, run r06), up from 1.006 ns in r04. Transition
        repair works to the limit itself.
      - minor
-     - The derivative repairs 10% below the base limit (1.08 ns) after
-       placement and again on the global routes, and 20% below the flight
-       limit (0.72 ns) in the ECO. ``scan_en``, which the functional
-       constraints hold at 0, is freed for that repair, and constants on
-       long wires are given local tie cells. The worst transition is
-       reported against the repair target and the limit in the run record.
-     - electrical check of both derivative revisions, run r10
+     - Fixed in the derivative. It repairs 10% below the base limit
+       (1.08 ns) after placement and again on the global routes, and 35%
+       below the flight limit (0.585 ns) in the ECO, whose own extraction
+       reads long nets short of the sign-off's. ``scan_en``, which the
+       functional constraints hold at 0, is freed for that repair, and
+       constants on long wires are given local tie cells. In run r13 the
+       worst transition is 1.059 ns in the base revision (target 1.08,
+       limit 1.2) and 0.835 ns in the flight revision (target 0.585, limit
+       0.9); the flight revision's worst pin lies between its target and
+       its limit.
+     - electrical check of both derivative revisions, run r13
    * - G2
      - ``rst_core_n`` reaches its flops through chains of 21 to 26 buffers
        whose largest stage is a ``sg13g2_buf_1`` (5.6 ns at the slow corner
        in shift mode, recovery slack +2.975 ns), left by the repair step.
      - minor
-     - Open in part. The derivative builds both resets and ``scan_en`` as
-       buffer trees of at most eight loads a stage with sized drivers
-       (specification, section 9.3), and the tree report gives each tree's
-       depth and worst insertion delay, failing above 8 stages or 3 ns.
-       ``scan_en`` went from 24 stages and 7.96 ns (release 1.0, r07) to 10
-       stages and 3.00 ns. The core reset's tree is rebuilt by hold repair
-       for the shift-mode removal checks, to 36 stages and 5.71 ns (20
-       stages and 4.28 ns in r07), and fails the report. Root delays of
-       three and of six delay cells, the second with the trees held from
-       resizing, tried on development layouts (r09), left 32 stages and
-       5.03 ns, and 31 stages and 7.40 ns. On the layout of commit 0611e76,
-       counting delay cells, the core reset has 45 stages and 6.33 ns and
-       ``scan_en`` 13 stages and 3.61 ns.
-     - tree report on both derivative revisions, run r10, where it fails
+     - Fixed in the derivative. Both resets and ``scan_en`` are planned
+       buffer trees (specification, section 9.3): leaves of at most eight
+       loads within 150 um, six loads a stage above, a trunk of repeaters
+       from a distant driver, each buffer grown from its planned size until
+       its loads see 0.5 ns, and every tree cell and net kept from the
+       repair steps. The tree report gives each tree's depth and worst
+       insertion delay at the slow corner in shift mode and fails above 8
+       stages or 3 ns. On the base layout of run r13: core reset 7 stages
+       and 1.773 ns, downlink reset 5 and 0.938 ns, ``scan_en`` 8 and
+       2.207 ns (release 1.0, r07: core reset 20 stages and 4.28 ns,
+       ``scan_en`` 24 and 7.96 ns). Two tries that left the trees open to
+       repair, with delay cells at the core reset's root, kept it at 32
+       stages and 5.03 ns, and 31 stages and 7.40 ns (r09); the repair
+       steps, not hold, had built the chains. The repair's crosstalk
+       estimate still names the core reset's root net (section 9.3), which
+       no sign-off check judges.
+     - tree report on both derivative revisions, run r13
    * - G3
      - In the 1.0 final layout the east quarter of the die carries no macros
        and its corners no cells.

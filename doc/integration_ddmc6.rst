@@ -104,6 +104,6 @@ Row     Contents                       y         Orientation  x of columns
 
 The supply pins are the TopMetal1 stripes, as in release 1.0, repeated over
 the longer die. The chip feeds every stripe from its TopMetal2 grid. The
-sign-off IR figures of both revisions are in the run record of run r10, and
+sign-off IR figures of both revisions are in the run record of run r13, and
 the chip must hold the stripes within 2% of 1.2 V less the block's own drop,
 as for release 1.0.

@@ -409,25 +409,37 @@ so the three columns and the east region span the width.
 that the placement step builds. Before global placement the synthesis buffers
 and inverter pairs on these nets are removed, so that each net has its root
 driver and every load. After placement the loads are split at the median of
-the longer side into groups of at most eight, the kit's fanout limit, and
-each group gets a buffer at its centre. The buffers are grouped the same way
-until one root buffer is left. Leaves are ``sg13g2_buf_4``, branches
-``sg13g2_buf_8`` and the root ``sg13g2_buf_16``, five levels for the core
-reset and ``scan_en``. The tree report gives the depth and the worst insertion
-delay of each tree at the slow corner in shift mode, where all three are timed
-from their ports, and fails above a depth of 8 stages or an insertion delay of
-3 ns.
+the longer side into groups of at most eight, the kit's fanout limit, and a
+group whose loads spread over more than 150 um (width plus height) is split
+further; each group gets a buffer at its centre. Above the leaves the buffers
+are grouped the same way by six, until one root buffer is left, which keeps
+each tree to five levels. A root more than 100 um from its driver (the reset
+synchronizer's test bypass, or the ``scan_en`` port) gets a trunk: a buffer
+beside the driver and repeaters on to the root, no more than 700 um apart.
+Leaves start as ``sg13g2_buf_4``, branches as ``sg13g2_buf_8`` and the root
+and trunk as ``sg13g2_buf_16``; from the leaves up, each buffer grows from its
+planned size until its loads see at most 0.5 ns on the placement's wire
+estimate. Every tree buffer and net is then kept from the repair steps.
 
-The trees do not survive timing repair unchanged. The sizing pass of the
-repair after the clock tree sizes most of their buffers down, and hold repair
-adds buffer chains at some leaves. In shift mode a reset enters at its port,
-whose earliest change is at the clock edge, and each flop's removal check asks
-it to arrive after that flop's clock, 1.7 to 2.7 ns later at the slow corner.
-The east units' flops have the latest clocks, and the longest chains end
-there. ``scan_en`` needs less, since its loads are data pins. A delay line of
-three delay cells at the core reset's root, tried on a development layout,
-left the tree at 32 stages and 5.03 ns, so a tree that needs no repair at its
-leaves is not yet built.
+The tree report gives the depth and the worst insertion delay of each tree at
+the slow corner in shift mode, where all three are timed from their ports, and
+fails above a depth of 8 stages or an insertion delay of 3 ns.
+
+Trees left open to repair did not keep their shape. Transition repair at
+placement chained the long upper nets with small buffers, and the timing
+repair after the clock tree, which re-buffers and re-sizes nets that meet
+their timing as well, took the trees apart. The core reset reached 45 stages
+and 6.33 ns that way, and delay cells at its root, tried twice, did not help.
+Held trees get no hold buffers at their leaves, and need none: a tree's delay
+is longer than the spread of the clock's arrivals at its flops, so the
+removal checks, which the sign-off's hold slack takes in, are met in both
+modes at every corner.
+
+The repair step's estimate of crosstalk still names the core reset's root net
+(six long branches across the die) as one that switching neighbours could move
+by about three quarters of the supply. No sign-off check judges crosstalk; the
+note stands as a known weakness of the held trees, whose cure would be wider
+spacing on their upper nets.
 
 Tie cells are kept whole through global placement, buffers behind them are
 removed, and each load then gets a tie cell of its own. A constant carried on
@@ -438,7 +450,9 @@ a long wire is not timed, so its transition would go unrepaired.
 
 Transition repair aims 10% below each revision's limit. The base repairs to
 1.08 ns after placement and again on the global routes. The flight revision's
-ECO repairs to 0.72 ns (20% below 0.9 ns) on the routed layout. Both margins
-cover the sign-off's slow-corner wires, which run about a tenth over the
-layout's nominal extraction on long nets. The worst transition of each
+ECO repairs to 0.72 ns (20% below 0.9 ns) on the routed layout in release
+1.0, and to 0.585 ns (35% below) in the derivative, whose long nets read up
+to a third over the ECO's own extraction at the sign-off's slow corner. The
+margins cover the sign-off's slow-corner wires, which run about a tenth over
+the layout's nominal extraction on long nets. The worst transition of each
 revision is reported against its repair target and its limit.

@@ -23,6 +23,9 @@ r09    ddmc6 development, base             sign-off   +0.847    0         +0.024
 r09    ddmc6 development, flight           sign-off   +0.914    0         +0.071    0         n/a  n/a
 r10    ddmc6 clean run, base               sign-off   +0.970    0         +0.041    0         6    1,032,637
 r11    ddmc6 clean run, base               sign-off   +0.847    0         +0.024    0         0    1,027,880
+r12    ddmc6 clean run, base (stopped)     sign-off   +0.847    0         +0.024    0         0    1,027,880
+r13    ddmc6 clean run, base               sign-off   +1.019    0         +0.022    0         0    1,039,194
+r13    ddmc6 clean run, flight             sign-off   +1.054    0         +0.073    0         0    1,043,210
 =====  ==================================  =========  ========  ========  ========  ========  ===  ==============
 
 The synthesis slack of r01 is the synthesis tool's own layout estimate for
@@ -41,4 +44,13 @@ was stopped in its base sign-off to take the ECO margin of commit e8b03c7.
 Run r11, the clean run on commit d93a8b4, gave SIGNOFF PASS for the base
 revision (29 checks, DRC and LVS clean, ``excerpts/r11-ddmc6-signoff.txt``),
 recorded in ``signoff.csv``. Its flight revision, own checks and views had not
-ended when this row was written.
+ended when the session that ran it stopped, which ended the run.
+
+Run r12 repeated r11 on commit ccae29c (the same layout files) from an empty
+``build/``; its base revision gave SIGNOFF PASS (29 checks), and it was
+stopped in its flight sign-off to take the planned trees of commit 1b346c1.
+Run r13, ``make record-ddmc6`` from an empty ``build/`` on commit b0259ec,
+gave SIGNOFF PASS for both revisions (29 and 30 checks), passed every own
+check and both equivalence proofs, built and read back both hand-off folders,
+and ended with exit 0 (``r13-derivative-clean.rst``). Both sign-offs are
+recorded in ``signoff.csv``.

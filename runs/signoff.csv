@@ -20,19 +20,36 @@ ddmc6,bench_bins_lost,0
 ddmc6,bench_bins_per_cycle,1
 ddmc6,bench_cycles,62332
 ddmc6,bench_window_latency_cycles,10
-ddmc6,cell_area_um2,1.02788e+06
+ddmc6,cell_area_um2,1.03919e+06
 ddmc6,core_area_um2,5.30904e+06
 ddmc6,die_area_um2,5.40883e+06
 ddmc6,excepted_endpoints,168
 ddmc6,exceptions,10
-ddmc6,hold_slack_ns,0.023913
+ddmc6,hold_slack_ns,0.022172
 ddmc6,max_delays_ns,8.695
 ddmc6,period_ns,8.695
-ddmc6,power_mw,86.3877
-ddmc6,setup_slack_ns,0.846624
+ddmc6,power_mw,86.0099
+ddmc6,setup_slack_ns,1.01912
 ddmc6,synth_cells,41670
 ddmc6,timed_endpoints,56546
-ddmc6,wire_length_um,4.42893e+06
+ddmc6,wire_length_um,4.35674e+06
+ddmc6_eco,bench_bins_lost,0
+ddmc6_eco,bench_bins_per_cycle,1
+ddmc6_eco,bench_cycles,62332
+ddmc6_eco,bench_window_latency_cycles,10
+ddmc6_eco,cell_area_um2,1.04321e+06
+ddmc6_eco,core_area_um2,5.30904e+06
+ddmc6_eco,die_area_um2,5.40883e+06
+ddmc6_eco,excepted_endpoints,168
+ddmc6_eco,exceptions,10
+ddmc6_eco,hold_slack_ns,0.072731
+ddmc6_eco,max_delays_ns,8.695
+ddmc6_eco,period_ns,8.695
+ddmc6_eco,power_mw,86.0764
+ddmc6_eco,setup_slack_ns,1.05383
+ddmc6_eco,synth_cells,41670
+ddmc6_eco,timed_endpoints,56546
+ddmc6_eco,wire_length_um,4.32801e+06
 ddmc_eco,bench_bins_lost,0
 ddmc_eco,bench_bins_per_cycle,1
 ddmc_eco,bench_cycles,62192
