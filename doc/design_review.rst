@@ -301,8 +301,8 @@ and release 1.0 is left as it was released.
        repair, with delay cells at the core reset's root, kept it at 32
        stages and 5.03 ns, and 31 stages and 7.40 ns (r09); the repair
        steps, not hold, had built the chains. The repair's crosstalk
-       estimate still names the core reset's root net (section 9.3), which
-       no sign-off check judges.
+       estimate still names the core reset tree's top net and the downlink
+       reset's root net (section 9.3), which no sign-off check judges.
      - tree report on both derivative revisions, run r13
    * - G3
      - In the 1.0 final layout the east quarter of the die carries no macros

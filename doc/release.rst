@@ -74,36 +74,84 @@ the project and are left to the chip or stated as limits.
 Release 1.1
 ===========
 
-Release 1.1 is to be the six-channel derivative ``ddmc6`` in the same two
-revisions, beside release 1.0, which stays as it is. It is not yet made.
+Release 1.1 is the six-channel derivative ``ddmc6`` of the block, in the
+same two revisions, beside release 1.0, which stays as it is. Its RTL is the
+frozen RTL with ``DDMC_NUM_CHANNELS`` set to six in design6.json (twelve
+SRAM macros, 38,817 logic cells), in its own outline of 3,289.44 x
+1,644.30 um. The base revision is the engineering model, and the flight
+revision is its routed layout with the same late-change timing ECO as in
+release 1.0. Both are signed off.
 
-1 State
--------
+1 Contents
+----------
 
-The derivative's RTL is the frozen RTL with ``DDMC_NUM_CHANNELS`` set to six
-in design6.json, and release 1.0's final netlists still prove equal to the
-RTL as changed. The clean run r10 (commit f847e07) signed off every check of
-the base revision but DRC, where rule NW.b1 failed at six macro corners. The
-flow keeps cells off those corners from commit 0611e76, and the ECO of
-commit e8b03c7 repairs transition 35% below its limit, which passed
-transition, timing and the frozen checks on the development layout. The
-clean run r11 on commit d93a8b4, which holds both, had not ended when these
-notes were written. Neither the
-whole sign-off of the flight revision, nor the ``--release`` runs of either
-configuration, nor the derivative's hand-off views have been made.
+The release is made from the files of commit b0259ec, on which run r13 built
+both revisions, and the records and notes that follow it. ``make views
+BLOCK=ddmc6`` builds the hand-off folder of each revision
+(``build/ddmc6/views`` and ``build/ddmc6-eco/views``) with the same contents
+as release 1.0: GDS, LEF, final netlist, Liberty at slow, typical and fast
+corners (each written in a session of its own corner), SPEF (slow and fast,
+one extraction), stand-alone SDC of both modes at each corner, sign-off
+report and summary, the hold-buffer share, and for the flight revision the
+ECO's change report. The derivative's integration notes give what differs
+from release 1.0: pins, outline, macros and supplies.
 
-2 Open items
+2 Sign-off
+----------
+
+========================  ==================================  ==================================
+Run                       Base revision (``ddmc6``)           Flight revision (``ddmc6_eco``)
+========================  ==================================  ==================================
+whole sign-off, recorded  SIGNOFF PASS, 29 checks, run r13    SIGNOFF PASS, 30 checks, run r13
+release run (--release)   SIGNOFF PASS, 30 checks, run r14    SIGNOFF PASS, 31 checks, run r14
+own checks, both proofs   all pass, run r13                   all pass, run r13
+========================  ==================================  ==================================
+
+Run r13 was ``make record-ddmc6`` from an empty ``build/`` on the files of
+commit b0259ec, and ended with exit 0. The release runs (r14) read the layouts of r13 on the
+same files, with ``runs/signoff.csv`` as r13 recorded it; they leave out the
+DRC deck's extra rules at this size, which r13 ran, and their record check
+found the main figures in line with ``runs/signoff.csv``. Their verdict lines
+are in ``runs/excerpts/r14-release-ddmc6.txt`` and
+``runs/excerpts/r14-release-ddmc6_eco.txt``. The figures of both
+revisions are in the README's table and the record of run r13. Release 1.0's
+layouts, rebuilt from empty folders on commit b0259ec, are byte-equal to those
+of r07.
+
+3 Review items
+--------------
+
+The review of release 1.0 raised G1 to G3 for the derivative; each is
+answered in the design review table.
+
+- G1: transition repair aims 10% below the base limit and 35% below the
+  flight limit; the worst pins read 1.059 ns (target 1.08, limit 1.2) and
+  0.835 ns (target 0.585, limit 0.9).
+- G2: both resets and ``scan_en`` are planned, held buffer trees: 7, 5 and 8
+  stages, 1.773, 0.938 and 2.207 ns at the slow corner in shift mode.
+- G3: the sixth macro column, wider column gaps and an east region for the
+  packer, stream FIFO, downlink and window outputs span the width.
+
+4 Open items
 ------------
 
-- The well rule NW.b1 of the base revision (r10) is fixed: the base
-  revision gave SIGNOFF PASS in the clean run r11 (commit d93a8b4).
-- The flight revision's whole sign-off and both ``--release`` runs.
-- The hand-off views of both derivative revisions and their read-back check,
-  which ``make record-ddmc6`` builds after the sign-offs.
-- Review item G2: the core reset's tree is rebuilt by timing and hold repair
-  (36 stages, 5.71 ns on the development layout), and the tree report fails.
-- The derivative's die area (5,408,826 um2) as a goal of its locked limits,
-  which the lock does not yet hold.
-- The derivative's base revision repairs transition to 1.08 ns, but on the
-  layout of commit 0611e76 its worst pin reads 1.193 ns against the limit of
-  1.2 ns, over that target.
+Nothing is open in ``signoff/pending``. The items below are open outside the
+sign-off or stated as limits.
+
+- The derivative's die area (5,408,826 um2) is not a goal of its locked
+  limits: the lock's ``ddmc6.limits.toml`` has none, and only the lock's
+  owner can add it.
+- The layout's repair step estimates that switching neighbours could move
+  the core reset tree's top net by 0.67 to 0.76 of the supply, and the
+  downlink reset's root net, from its synchronizer to the trunk, by up to
+  0.84 (warnings of run r13's placement, tree, routing and ECO steps). No
+  sign-off check judges crosstalk, and the held trees take no repair for it;
+  wider spacing on the trees' upper nets would be its cure.
+- The flight revision's worst transition (0.835 ns) is over the ECO's own
+  repair target (0.585 ns), though under its limit of 0.9 ns.
+- The limits of release 1.0 stand for the derivative as well: no DRC density
+  rules, release runs without the DRC deck's extra rules (run r13 ran them),
+  one nominal extraction for both SPEF files, IR drop with the TopMetal1
+  stripes held at the supply, equivalence proofs from any power-up state
+  with ``scan_en`` at 0, and two surviving mutants that change nothing the
+  ports define (listed in the testbench notes).

@@ -435,11 +435,12 @@ is longer than the spread of the clock's arrivals at its flops, so the
 removal checks, which the sign-off's hold slack takes in, are met in both
 modes at every corner.
 
-The repair step's estimate of crosstalk still names the core reset's root net
-(six long branches across the die) as one that switching neighbours could move
-by about three quarters of the supply. No sign-off check judges crosstalk; the
-note stands as a known weakness of the held trees, whose cure would be wider
-spacing on their upper nets.
+The repair step's estimate of crosstalk still names the core reset tree's top
+net (six long branches across the die) as one that switching neighbours could
+move by 0.67 to 0.76 of the supply, and the downlink reset's root net by up to
+0.84 (run r13). No sign-off check judges crosstalk; the note stands as a known
+weakness of the held trees, whose cure would be wider spacing on their upper
+nets.
 
 Tie cells are kept whole through global placement, buffers behind them are
 removed, and each load then gets a tie cell of its own. A constant carried on

@@ -26,6 +26,7 @@ r11    ddmc6 clean run, base               sign-off   +0.847    0         +0.024
 r12    ddmc6 clean run, base (stopped)     sign-off   +0.847    0         +0.024    0         0    1,027,880
 r13    ddmc6 clean run, base               sign-off   +1.019    0         +0.022    0         0    1,039,194
 r13    ddmc6 clean run, flight             sign-off   +1.054    0         +0.073    0         0    1,043,210
+r14    ddmc6 release runs, both            release    +1.019    0         +0.022    0         0    1,039,194
 =====  ==================================  =========  ========  ========  ========  ========  ===  ==============
 
 The synthesis slack of r01 is the synthesis tool's own layout estimate for
@@ -43,8 +44,9 @@ flight revision was not signed off. A clean run started on commit 0611e76
 was stopped in its base sign-off to take the ECO margin of commit e8b03c7.
 Run r11, the clean run on commit d93a8b4, gave SIGNOFF PASS for the base
 revision (29 checks, DRC and LVS clean, ``excerpts/r11-ddmc6-signoff.txt``),
-recorded in ``signoff.csv``. Its flight revision, own checks and views had not
-ended when the session that ran it stopped, which ended the run.
+recorded in ``signoff.csv`` (whose derivative rows r13 has since replaced).
+Its flight revision, own checks and views had not ended when the session that
+ran it stopped, which ended the run.
 
 Run r12 repeated r11 on commit ccae29c (the same layout files) from an empty
 ``build/``; its base revision gave SIGNOFF PASS (29 checks), and it was
@@ -53,4 +55,7 @@ Run r13, ``make record-ddmc6`` from an empty ``build/`` on commit b0259ec,
 gave SIGNOFF PASS for both revisions (29 and 30 checks), passed every own
 check and both equivalence proofs, built and read back both hand-off folders,
 and ended with exit 0 (``r13-derivative-clean.rst``). Both sign-offs are
-recorded in ``signoff.csv``.
+recorded in ``signoff.csv``. Run r14 is the ``--release`` run of both
+derivative configurations on the layouts of r13 (SIGNOFF PASS, 30 and 31
+checks); its row gives the base revision, and its flight figures equal those
+of r13.
