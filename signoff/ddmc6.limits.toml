@@ -1,5 +1,5 @@
 # Hambledon-DDMC six-channel derivative: targets common to both revisions
-# (twelve SRAM macros; its outline is added here once it is fixed from the derivative's own cell area)
+# (twelve SRAM macros; outline fixed from the derivative's own first synthesis)
 
 kind = "block"
 kit  = "ihp-sg13g2"
@@ -87,3 +87,9 @@ max    = 0
 [[goal]]
 figure = "bench_window_latency_cycles"
 max    = 11
+
+# outline fixed after the derivative's first routed layout: die 3,289.44 x 1,644.30 um, 2:1, 53% utilization counting macros
+[[goal]]
+figure = "die_area_um2"
+min    = 5408000
+max    = 5409600
