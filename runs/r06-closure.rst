@@ -176,3 +176,16 @@ with exit 0. Both verdicts were the same as above, every own check and both
 proofs passed again, and the final DEF and netlists of both revisions were
 byte-equal to those of r06, so every figure of this record holds for r07.
 ``runs/signoff.csv`` was recorded again with the same values.
+
+The change report of the flight revision counts 225 added cells, and the
+sign-off's frozen check counts 224 (``cells_added``, in r07 and in the release
+run r08). The flight DEF holds 225 cells outside the filler masters that the
+base DEF lacks. Of these, 224 are buffers of the transition and hold repairs
+(8, 195, 2 and 19 in the ECO log), and one is the antenna diode
+``ANTENNA_40`` (``sg13g2_antennanp``) on the input net ``cor_data[43]``, which
+the router's antenna repair placed during the ECO's detailed route. The ECO
+script counts every new cell that is not a filler, the diode included. The
+frozen check's own instance lists hold the same 225 cells, and its count
+leaves out the diode, the only new cell that is not a buffer. On the
+sign-off's count the cells added or resized are 280 of 45,321 instead of 281,
+still 0.62%.
