@@ -58,7 +58,7 @@ OWN_CHECKS = floorplan_check floorplan_check_bad floorplan_fit_bad scan_shift sc
              clock_report clock_report_bad hold_share hold_share_bad $(OWN_CHECKS_$(BLOCK))
 
 # The derivative's planned reset and scan enable trees
-OWN_CHECKS_ddmc6 = tree_report tree_report_bad
+OWN_CHECKS_ddmc6 = tree_report tree_report_bad tree_report_port_bad
 
 # $(call own_checks,LAYOUT)
 own_checks = $(MAKE) $(OWN_CHECKS) CHECK_LAYOUT=$(1) FLOORPLAN_CHECK_DEF=$(1)/final.def \

@@ -23,6 +23,7 @@ set work_dir      [env_or TREE_WORK build/ddmc/checks]
 set depth_max     [env_or TREE_DEPTH_MAX 8]
 set insertion_max [env_or TREE_INSERTION_MAX 3.0]
 set roots         [env_or TREE_ROOTS {u_core_reset u_dl_reset scan_en}]
+set ports         [env_or TREE_PORTS {u_core_reset rst_core_n u_dl_reset rst_dl_n scan_en scan_en}]
 set rules_file    $platform_dir/rcx_patterns.rules
 
 foreach file [list $def_file $sdc_file $rules_file] {
@@ -56,6 +57,11 @@ extract_parasitics -ext_model_file $rules_file
 set spef_file $work_dir/tree_report_slow.spef
 write_spef $spef_file
 read_spef $spef_file
+
+# Every arrival is found before the first query. An input port's arrival
+# hangs on its reference clock pin, which a query at the port's own
+# level leaves out, and reads as -INF.
+sta::find_timing
 
 set block [ord::get_db_block]
 
@@ -123,8 +129,70 @@ proc root_net {block root} {
   return $best
 }
 
+# Cells from the root driver back to the port, root driver first. A mux
+# passes the input that its held select picks in shift mode, which is
+# the reset synchronizer's test bypass.
+proc port_segment {net tree port} {
+  set cells {}
+  while {1} {
+    set found {}
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return $cells
+      }
+      if {[$bterm getIoType] eq "INPUT"} {
+        lappend found [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {[llength $found]} {
+      check_fail "trace of $tree reaches port [join $found], not port $port"
+    }
+    if {$driver eq ""} {
+      check_fail "trace of $tree stops at net [$net getName], which has no driver"
+    }
+    if {[llength $cells] >= 200} {
+      check_fail "trace of $tree passes 200 cells without reaching port $port"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master] ||
+        [string match sg13g2_inv_* $master]} {
+      set input A
+    } elseif {[string match sg13g2_mux2_* $master]} {
+      set select [sta::pin_sim_logic_value [get_pins [$inst getName]/S]]
+      if {$select eq "1"} {
+        set input A1
+      } elseif {$select eq "0"} {
+        set input A0
+      } else {
+        check_fail "trace of $tree reaches mux [$inst getName], whose select is not held in shift mode"
+      }
+    } else {
+      check_fail "trace of $tree reaches [$inst getName], a $master, which it cannot pass"
+    }
+    lappend cells $inst
+    set net [[$inst findITerm $input] getNet]
+    if {$net eq "NULL"} {
+      check_fail "trace of $tree finds [$inst getName]/$input unconnected"
+    }
+  }
+}
+
 proc pin_arrival {name} {
-  set pin [get_pins $name]
+  arrival_of [get_pins $name] $name
+}
+
+proc port_arrival {name} {
+  arrival_of [sta::get_port_pin [get_ports $name]] "port $name"
+}
+
+proc arrival_of {pin name} {
   set arrival [get_property $pin arrival_max_rise]
   set fall [get_property $pin arrival_max_fall]
   if {![string is double -strict $arrival] || ![string is double -strict $fall] ||
@@ -141,6 +209,7 @@ puts [format "TREE limits: depth at most %d stages, insertion at most %.2f ns (s
   $depth_max $insertion_max]
 puts [format "%-14s %-24s %7s %7s %7s %9s %-40s" tree root_net loads stages depth insertion_ns worst_sink]
 set misses 0
+set port_rows {}
 foreach root $roots {
   set net [root_net $block $root]
   if {$net eq "" || $net eq "NULL"} {
@@ -177,10 +246,13 @@ foreach root $roots {
   set depth 0
   set insertion 0.0
   set worst_sink ""
+  set arrivals {}
   foreach sink $sinks {
     lassign $sink pin sink_depth
     set depth [expr {max($depth, $sink_depth)}]
-    set delay [expr {[pin_arrival $pin] - $start}]
+    set arrival [pin_arrival $pin]
+    lappend arrivals $pin $arrival
+    set delay [expr {$arrival - $start}]
     if {$delay > $insertion} {
       set insertion $delay
       set worst_sink $pin
@@ -197,7 +269,56 @@ foreach root $roots {
     puts [format "TREE %s: insertion %.3f ns is over %.2f ns" $root $insertion $insertion_max]
     incr misses
   }
+
+  # From the port
+  if {![dict exists $ports $root]} {
+    check_fail "no port named for the tree $root"
+  }
+  set port [dict get $ports $root]
+  if {[$block findBTerm $port] eq "NULL"} {
+    check_fail "no port $port for the tree $root"
+  }
+  set segment [port_segment $net $root $port]
+  set port_start [port_arrival $port]
+  set port_insertion 0.0
+  set port_worst_sink ""
+  foreach {pin arrival} $arrivals {
+    if {$arrival - $port_start > $port_insertion} {
+      set port_insertion [expr {$arrival - $port_start}]
+      set port_worst_sink $pin
+    }
+  }
+  if {$port_worst_sink eq ""} {
+    check_fail "no leaf of $root arrives after port $port"
+  }
+  set buffer_count 0
+  set path {}
+  foreach inst [lreverse $segment] {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      incr buffer_count
+    }
+    lappend path "[$inst getName] $master"
+  }
+  lappend port_rows [list $root $port [llength $segment] $buffer_count [expr {[llength $segment] + $depth}] \
+    $port_insertion $port_worst_sink [join $path ", "]]
 }
+
+# ----------------------------------------------------------------
+# Report from the ports
+# ----------------------------------------------------------------
+puts "TREE from the ports: the port segment up to the root driver plus the tree, reported without a limit"
+puts [format "%-14s %-12s %7s %7s %7s %9s %-40s" tree port segment buf_inv depth insertion_ns worst_sink]
+foreach row $port_rows {
+  lassign $row root port cells buffers depth insertion worst_sink path
+  puts [format "%-14s %-12s %7d %7d %7d %9.3f %-40s" $root $port $cells $buffers $depth $insertion $worst_sink]
+  if {$cells == 0} {
+    puts "TREE $root port segment: none, port $port drives the root net"
+  } else {
+    puts "TREE $root port segment from $port: $path"
+  }
+}
+
 if {$misses} {
   check_fail "$misses tree limits missed"
 }

@@ -39,7 +39,7 @@ FINISH_INPUTS    = flow/finish.tcl flow/libraries.tcl flow/settings.tcl $(BLOCK_
                    $(LAYOUT_SDC) $(LAYOUT_DIR)/routed.odb
 
 .PHONY: floorplan place cts route finish gds placed_image final_image floorplan_check floorplan_check_bad floorplan_fit_bad layout_stamps_force \
-        tree_report tree_report_bad congestion_map \
+        tree_report tree_report_bad tree_report_port_bad congestion_map \
         clock_report clock_report_bad hold_share hold_share_bad
 .DELETE_ON_ERROR:
 
@@ -193,7 +193,7 @@ hold_share_bad: $(CHECK_LAYOUT)/final.def
 tree_report: $(CHECK_LAYOUT)/final.def
 	@mkdir -p $(CHECK_LOGS)
 	set -o pipefail; TREE_DEF=$< TREE_WORK=$(CHECK_LOGS) openroad -no_splash -threads $(PNR_THREADS) -exit checks/tree_report.tcl 2>&1 \
-	  | tee $(CHECK_LOGS)/tree_report.log | grep '^TREE\|^CHECK\|^[a-z_]* *[a-z_]*  *[0-9]\|^tree'
+	  | tee $(CHECK_LOGS)/tree_report.log | grep '^TREE\|^CHECK\|^[a-z_]* *[a-z_0-9]*  *[0-9]\|^tree'
 
 # An insertion bound of 0.2 ns is below any tree of this size, so the check must fail
 tree_report_bad: $(CHECK_LAYOUT)/final.def
@@ -203,3 +203,12 @@ tree_report_bad: $(CHECK_LAYOUT)/final.def
 	  echo "tree report passed an insertion bound that the layout cannot meet"; exit 1; fi
 	@grep '^CHECK FAIL: .* tree limits missed' $(CHECK_LOGS)/tree_report_bad.log
 	@echo "tree report failed the low bound as expected"
+
+# The core reset's tree is not driven from rst_dl_n, so the trace to that port must fail
+tree_report_port_bad: $(CHECK_LAYOUT)/final.def
+	@mkdir -p $(CHECK_LOGS)
+	@if TREE_DEF=$< TREE_WORK=$(CHECK_LOGS) TREE_PORTS="u_core_reset rst_dl_n u_dl_reset rst_dl_n scan_en scan_en" \
+	  openroad -no_splash -threads $(PNR_THREADS) -exit checks/tree_report.tcl > $(CHECK_LOGS)/tree_report_port_bad.log 2>&1; then \
+	  echo "tree report traced the core reset to a port that does not drive it"; exit 1; fi
+	@grep '^CHECK FAIL: trace of u_core_reset .* not port rst_dl_n' $(CHECK_LOGS)/tree_report_port_bad.log
+	@echo "tree report failed the wrong port as expected"
