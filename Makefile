@@ -14,7 +14,10 @@ include tools/pnr.mk
 include flow/flow.mk
 include flow/views.mk
 include checks/scan.mk
+include checks/noise.mk
+include checks/noise_margins.mk
 include eco/eco.mk
+include eco/noise.mk
 
 .PHONY: all ci bench mutants early-synth signoff signoff-quick record layout
 
@@ -116,6 +119,50 @@ record-ddmc6:
 
 signoff-quick: gds
 	signoff run $(CONFIG) -j $(JOBS) --only slack,electrical --out $(BUILD)/signoff-quick
+
+# ----------------------------------------------------------------
+# Metal-only noise revisions of the derivative
+# ----------------------------------------------------------------
+# Both layouts of release 1.1 are rebuilt and compared with the released
+# ones (hashes of run r13's final DEF and netlists, written by
+# sha256sum). Each is then measured, its nets over the noise limit are
+# rerouted, and both cured revisions are signed off whole, one at a
+# time, with the own checks, the noise check after the cure, the proof
+# of each final netlist, the worst paths and the hand-off views.
+SI_RELEASED = runs/release-1.1-layouts.sha256
+SI_BLOCK    = BLOCK=ddmc6
+
+.PHONY: si-released signoff-si record-si worst-paths-si
+si-released:
+	$(MAKE) gds eco-gds $(SI_BLOCK)
+	sha256sum --check $(SI_RELEASED)
+
+# $(call si_revision_checks,LAYOUT,REVISION)
+si_revision_checks = $(MAKE) $(OWN_CHECKS) $(OWN_CHECKS_ddmc6) $(SI_BLOCK) CHECK_LAYOUT=$(1) FLOORPLAN_CHECK_DEF=$(1)/final.def \
+                       SCAN_NETLIST=$(1)/final.v SCAN_DIR=$(1)/scan XCHECK_NETLIST=$(1)/final.v SIM_DIR=$(1)/sim || status=1; \
+                     $(MAKE) si-after-$(2) $(SI_BLOCK) || status=1; \
+                     $(MAKE) equiv $(SI_BLOCK) EQUIV_NETLIST=$(1)/final.v EQUIV_DIR=$(1)/equiv || status=1;
+
+signoff-si:
+	status=0; \
+	$(MAKE) si-released || status=1; \
+	$(MAKE) si-before si-gds si-changes si-changes-bad si-timing $(SI_BLOCK) || status=1; \
+	{ $(call signoff_run,signoff/ddmc6_si.toml,ddmc6_si); } || status=1; \
+	$(call si_revision_checks,build/ddmc6-si,base) \
+	{ $(call signoff_run,signoff/ddmc6_eco_si.toml,ddmc6_eco_si); } || status=1; \
+	$(call si_revision_checks,build/ddmc6-eco-si,eco) \
+	$(MAKE) worst-paths-si || status=1; \
+	$(MAKE) views-si views-eco_si views_check-si views_check-eco_si $(SI_BLOCK) || status=1; \
+	exit $$status
+
+record-si:
+	$(MAKE) signoff-si SIGNOFF_FLAGS=--record
+
+worst-paths-si:
+	mkdir -p $(BUILD)/worst-paths
+	python3 runs/worst_paths.py --self-test tests/cases/worst_paths_bad
+	python3 runs/worst_paths.py $(BUILD)/signoff/ddmc6_si --out $(BUILD)/worst-paths/ddmc6_si-worst-paths.txt
+	python3 runs/worst_paths.py $(BUILD)/signoff/ddmc6_eco_si --out $(BUILD)/worst-paths/ddmc6_eco_si-worst-paths.txt
 
 # ----------------------------------------------------------------
 # Worst paths of both revisions

@@ -17,7 +17,18 @@ VIEW_CONFIG_eco  = signoff/$(BLOCK)_eco.toml
 VIEW_REPORT_eco  = $(ECO_SIGNOFF_DIR)
 VIEW_LIMITS_eco  = signoff/ddmc_eco.limits.toml
 
-.PHONY: views views_check views_check_bad $(foreach revision,base eco,views-$(revision) views_check-$(revision))
+# Metal-only noise revisions of the derivative's base and flight layouts
+VIEW_LAYOUT_si     = build/$(BLOCK)-si
+VIEW_CONFIG_si     = signoff/$(BLOCK)_si.toml
+VIEW_REPORT_si     = $(BUILD)/signoff/$(BLOCK)_si
+VIEW_LIMITS_si     = signoff/ddmc_base.limits.toml
+VIEW_LAYOUT_eco_si = build/$(BLOCK)-eco-si
+VIEW_CONFIG_eco_si = signoff/$(BLOCK)_eco_si.toml
+VIEW_REPORT_eco_si = $(BUILD)/signoff/$(BLOCK)_eco_si
+VIEW_LIMITS_eco_si = signoff/ddmc_eco.limits.toml
+VIEW_ALL_REVISIONS = base eco $(if $(filter ddmc6,$(BLOCK)),si eco_si)
+
+.PHONY: views views_check views_check_bad $(foreach revision,$(VIEW_ALL_REVISIONS),views-$(revision) views_check-$(revision))
 
 views:       $(addprefix views-,$(VIEW_REVISIONS))
 views_check: $(addprefix views_check-,$(VIEW_REVISIONS))
@@ -75,7 +86,8 @@ VIEW_FILES_$(1) = $(3)/ddmc.gds $(3)/ddmc.lef $(3)/ddmc.v $(3)/ddmc_slow.spef $(
                   $(foreach corner,$(VIEW_CORNERS),$(3)/ddmc_$(corner).lib) \
                   $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(3)/ddmc_$(mode)_$(corner).sdc)) \
                   $(3)/signoff_report.json $(3)/signoff_summary.txt $(3)/hold_share.rpt \
-                  $(if $(filter eco,$(1)),$(3)/eco_changes.rpt)
+                  $(if $(filter eco,$(1)),$(3)/eco_changes.rpt) \
+                  $(if $(filter si eco_si,$(1)),$(3)/wiring_changes.rpt)
 
 views-$(1): $(3)/README.txt
 
@@ -136,13 +148,18 @@ $(3)/ddmc_$(5)_%.sdc: $(2)/final.def $(3)/ddmc_slow.spef $(3)/ddmc_fast.spef flo
 	@grep '^HANDOFF' $(4)/handoff_$(5)_$$*.log
 endef
 
-$(foreach revision,base eco,$(eval $(call view_revision,$(revision),$(VIEW_LAYOUT_$(revision)),$(VIEW_LAYOUT_$(revision))/views,$(VIEW_LAYOUT_$(revision))/views_work)))
-$(foreach revision,base eco,$(foreach mode,$(VIEW_MODES),$(eval $(call view_constraints,$(revision),$(VIEW_LAYOUT_$(revision)),$(VIEW_LAYOUT_$(revision))/views,$(VIEW_LAYOUT_$(revision))/views_work,$(mode)))))
+$(foreach revision,$(VIEW_ALL_REVISIONS),$(eval $(call view_revision,$(revision),$(VIEW_LAYOUT_$(revision)),$(VIEW_LAYOUT_$(revision))/views,$(VIEW_LAYOUT_$(revision))/views_work)))
+$(foreach revision,$(VIEW_ALL_REVISIONS),$(foreach mode,$(VIEW_MODES),$(eval $(call view_constraints,$(revision),$(VIEW_LAYOUT_$(revision)),$(VIEW_LAYOUT_$(revision))/views,$(VIEW_LAYOUT_$(revision))/views_work,$(mode)))))
 
 # The ECO run writes its change report with its database.
 $(ECO_DIR)/reports/eco_changes.rpt: $(ECO_DIR)/final.odb ;
 
 $(ECO_DIR)/views/eco_changes.rpt: $(ECO_DIR)/reports/eco_changes.rpt
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# The noise revisions carry their list of rerouted nets.
+$(foreach revision,si eco_si,$(VIEW_LAYOUT_$(revision))/views/wiring_changes.rpt): %/views/wiring_changes.rpt: %/reports/wiring_changes.rpt
 	@mkdir -p $(dir $@)
 	cp $< $@
 
@@ -180,6 +197,12 @@ views_check-base: views-base
 
 views_check-eco: views-eco
 	@$(call views_check_run,eco,$(VIEW_LAYOUT_eco)/views,$(VIEW_LAYOUT_eco)/final.def,$(VIEW_LAYOUT_eco)/views_work)
+
+views_check-si: views-si
+	@$(call views_check_run,si,$(VIEW_LAYOUT_si)/views,$(VIEW_LAYOUT_si)/final.def,$(VIEW_LAYOUT_si)/views_work)
+
+views_check-eco_si: views-eco_si
+	@$(call views_check_run,eco_si,$(VIEW_LAYOUT_eco_si)/views,$(VIEW_LAYOUT_eco_si)/final.def,$(VIEW_LAYOUT_eco_si)/views_work)
 
 # Each listed fault is put into a copy of the flight views, and the
 # check must fail on it with the expected message.
