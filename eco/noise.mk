@@ -20,7 +20,7 @@ SI_TIMING_VARS_eco  = HOLD_UNCERTAINTY_NS=0.06 MAX_TRANSITION_NS=0.9
 SI_CORNER_SPEF_slow = slow_1p08V_125C
 SI_CORNER_SPEF_fast = fast_1p32V_m40C
 
-.PHONY: si si-gds si-before si-changes si-changes-bad si-timing si-after
+.PHONY: si si-gds si-before si-changes si-changes-bad si-timing si-after si-image
 
 # $(call si_rules,REVISION)
 define si_rules
@@ -81,6 +81,18 @@ si-timing-$(1): $$(SI_DIR_$(1))/final.gds
 	if grep -q 'setup *-\|hold *-' $$(SI_DIR_$(1))/reports/stage_timing.rpt; then echo "the stage's timer reads a negative slack"; status=1; fi; \
 	exit $$$$status
 
+# Picture of the cured layout with the rerouted nets drawn over it, the
+# targets wider and brighter than the neighbours that the router moved
+$$(SI_DIR_$(1))/final_noise.png: $$(SI_DIR_$(1))/reports/wiring_changes.rpt flow/image.tcl flow/net_overlay.py
+	awk '$$$$2 == "neighbour" {print $$$$1}' $$< > $$(SI_DIR_$(1))/reports/neighbours.txt
+	python3 flow/net_overlay.py --def $$(SI_DIR_$(1))/final.def --nets $$(SI_DIR_$(1))/reports/neighbours.txt \
+	  --layer TopMetal2 --half_width 2000 --out $$(SI_DIR_$(1))/reports/overlay_neighbours.tcl
+	python3 flow/net_overlay.py --def $$(SI_DIR_$(1))/final.def --nets $$(SI_DIR_$(1))/nets.txt \
+	  --layer TopMetal1 --half_width 4000 --out $$(SI_DIR_$(1))/reports/overlay_targets.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$$(SI_DIR_$(1))/final.def IMAGE_PNG=$$@ IMAGE_RESOLUTION=2.0 \
+	  IMAGE_OVERLAY="$$(SI_DIR_$(1))/reports/overlay_neighbours.tcl $$(SI_DIR_$(1))/reports/overlay_targets.tcl" \
+	  openroad -no_splash -exit flow/image.tcl > $$(SI_DIR_$(1))/logs/image.log 2>&1 || { tail -5 $$(SI_DIR_$(1))/logs/image.log; exit 1; }
+
 # Noise of the cured layout, on the parasitics of its whole sign-off
 si-after-$(1): $$(SI_DIR_$(1))/final.gds
 	$$(MAKE) noise_check noise_check_bad CHECK_LAYOUT=$$(SI_DIR_$(1)) \
@@ -106,3 +118,4 @@ si-before:  $(foreach revision,$(SI_REVISIONS),si-before-$(revision))
 si-changes: $(foreach revision,$(SI_REVISIONS),si-changes-$(revision))
 si-timing:  $(foreach revision,$(SI_REVISIONS),si-timing-$(revision))
 si-after:   $(foreach revision,$(SI_REVISIONS),si-after-$(revision))
+si-image:   $(foreach revision,$(SI_REVISIONS),$(SI_DIR_$(revision))/final_noise.png)

@@ -24,4 +24,16 @@ foreach net {VDD VSS} {
   }
 }
 
+# Chosen nets are drawn over the layout as wide boxes on the top metals,
+# which are empty once the supply stripes are gone.
+if {[info exists ::env(IMAGE_OVERLAY)]} {
+  set overlay_net  [odb::dbNet_create [ord::get_db_block] image_overlay]
+  $overlay_net setSpecial
+  set overlay_wire [odb::dbSWire_create $overlay_net ROUTED]
+  set overlay_tech [ord::get_db_tech]
+  foreach overlay $::env(IMAGE_OVERLAY) {
+    source $overlay
+  }
+}
+
 save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_PNG)
