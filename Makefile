@@ -158,6 +158,24 @@ signoff-si:
 record-si:
 	$(MAKE) signoff-si SIGNOFF_FLAGS=--record
 
+# The same noise check on both revisions of release 1.0, which is not
+# changed: its layouts are rebuilt and compared with run r07's, and each
+# is measured on the parasitics of a timing-only sign-off run.
+SI_RELEASED_1_0 = runs/release-1.0-layouts.sha256
+
+.PHONY: noise-release-1.0
+noise-release-1.0:
+	status=0; \
+	$(MAKE) gds eco-gds BLOCK=ddmc || status=1; \
+	sha256sum --check $(SI_RELEASED_1_0) || status=1; \
+	for revision in ddmc ddmc_eco; do \
+	  layout=build/$$(echo $$revision | tr _ -); \
+	  signoff run signoff/$$revision.toml -j $(JOBS) --only slack --out $(BUILD)/signoff-noise-$$revision || status=1; \
+	  $(MAKE) noise_check BLOCK=ddmc CHECK_LAYOUT=$$layout NOISE_PARASITICS=$(BUILD)/signoff-noise-$$revision/parasitics; \
+	  grep '^CHECK \(PASS\|FAIL\): .* nets over' $$layout/checks/noise/noise.rpt || status=1; \
+	done; \
+	exit $$status
+
 worst-paths-si:
 	mkdir -p $(BUILD)/worst-paths
 	python3 runs/worst_paths.py --self-test tests/cases/worst_paths_bad
