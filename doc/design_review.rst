@@ -312,3 +312,77 @@ and release 1.0 is left as it was released.
        sized from the east units span the width (specification, section
        9.2). Release 1.0 is not changed.
      - floorplan check of both derivative revisions, run r10
+
+Review of release 1.1
+=====================
+
+A review of release 1.1's layouts and logs found G4 to G6 below. Releases
+1.0 and 1.1 stay as they were released. G4 is answered by the metal-only
+revisions of release 1.1.1, and G5 and G6 by the checks and reports that
+come with them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G4
+     - The router's crosstalk estimate gives the core reset tree's top net a
+       possible swing of 0.67 to 0.76 of the supply and the downlink reset's
+       root net 0.84 (run r13). These nets clear every register of their
+       domain. The layout has no cure and the project no check.
+     - major
+     - The noise check (specification, section 9.5) estimates the glitch on
+       every net of both reset trees and the ``scan_en`` tree, on the port
+       segments and on the upper clock nets, from the driver's holding
+       resistance, the neighbours' edges and the larger of the sign-off's
+       and the router's couplings, against a limit of 0.40 of the supply
+       from the receiving pins' noise margins. On release 1.1 the core
+       reset's top net reads 0.280 (base) and 0.287 (flight) and the
+       downlink reset's root net 0.175, under the limit. The router's 0.67
+       on the final layouts is shown beside them. The router does not say
+       how it forms that figure, and it stayed at 0.68 when a trial rerouted
+       the net at three times the spacing, so spacing cannot answer it. Two
+       ``scan_en`` nets of the base revision (0.456, 0.403) and one of the
+       flight revision (0.476) were over. Release 1.1.1 reroutes them at
+       three times the least spacing, a metal-only change, and every net is
+       then under the limit. Release 1.0 has four ``scan_en`` nets over
+       (up to 0.462), listed as open in its release notes.
+     - noise check before and after the cure, run r15
+   * - G5
+     - The tree report measures from the root driver, so the port segment
+       lies outside it. The worst shift-mode setup path from ``rst_core_n``
+       to ``gen_lane[0].u_lane.u_config.u_staging_gate.u_cell`` has 17
+       cells, 15 of them buffers, and 3.672 ns of data delay, against 7
+       stages and 1.773 ns in the report (run r13).
+     - minor
+     - The tree report now traces each tree to its port and gives the port
+       segment, the depth from the port and the delay from the port beside
+       the bounded root-to-leaf figures, and it fails if the trace cannot
+       reach the port. On r13's base layout: 16 cells and 3.231 ns from
+       ``rst_core_n`` to the worst recovery pin (the sign-off path adds the
+       leaf's NAND gate to the clock gate's enable). The port segment's 8
+       buffers were left by the repair step, which the held trees do not
+       cover. Holding it as a trunk needs new cells, so it waits for an
+       all-layer revision.
+     - tree report of both revisions, runs r13 and r15
+   * - G6
+     - The flight ECO repairs transition to 0.585 ns on its own extraction,
+       and the sign-off reads 0.835 ns. The ECO's timer does not agree with
+       the sign-off's, and the 35% margin only covers that gap.
+     - minor
+     - The gap is the extraction, not the timer. The ECO times the router's
+       nominal extraction with the platform's rules. The sign-off extracts
+       with the kit's rules and scales capacitance by 1.12 at the slow
+       corner. On the same flight layout the router's timer reads a worst
+       transition of 0.686 ns on its own extraction and 0.836 ns on the
+       sign-off's SPEF, where the sign-off reads 0.835 ns. The metal-only
+       stage therefore times each revision on the sign-off's parasitics, one
+       corner a session, and reports its slack and transition beside the
+       sign-off's. Release 1.1's ECO is frozen, so its margin stays; a
+       later ECO should repair on the sign-off's SPEF.
+     - stage timing report of both revisions, run r15

@@ -423,7 +423,16 @@ estimate. Every tree buffer and net is then kept from the repair steps.
 
 The tree report gives the depth and the worst insertion delay of each tree at
 the slow corner in shift mode, where all three are timed from their ports, and
-fails above a depth of 8 stages or an insertion delay of 3 ns.
+fails above a depth of 8 stages or an insertion delay of 3 ns. These limits
+bound the planned tree, from its root driver to its leaves. The report also
+traces each tree back to its port and gives the port segment (the port
+buffers and the synchronizer's test bypass), the depth from the port and the
+delay from the port, which are not bounded. In run r13 the core reset has 9
+cells between ``rst_core_n`` and its root (8 of them buffers left by the
+repair step on the unheld port segment), 16 cells and 3.231 ns from the port,
+against 7 stages and 1.773 ns from the root. The downlink reset has 13 cells
+and 2.188 ns from ``rst_dl_n``, and ``scan_en`` 8 stages and 2.294 ns, since
+its port drives the root net.
 
 Trees left open to repair did not keep their shape. Transition repair at
 placement chained the long upper nets with small buffers, and the timing
@@ -435,12 +444,11 @@ is longer than the spread of the clock's arrivals at its flops, so the
 removal checks, which the sign-off's hold slack takes in, are met in both
 modes at every corner.
 
-The repair step's estimate of crosstalk still names the core reset tree's top
-net (six long branches across the die) as one that switching neighbours could
-move by 0.67 to 0.76 of the supply, and the downlink reset's root net by up to
-0.84 (run r13). No sign-off check judges crosstalk; the note stands as a known
-weakness of the held trees, whose cure would be wider spacing on their upper
-nets.
+The router's own estimate of crosstalk names the core reset tree's top net as
+one that switching neighbours could move by 0.67 to 0.76 of the supply, and
+its route step named the downlink reset's root net at 0.84 (run r13). Section
+9.5 measures every net of the trees, and both nets are under the noise limit
+there.
 
 Tie cells are kept whole through global placement, buffers behind them are
 removed, and each load then gets a tie cell of its own. A constant carried on
@@ -457,3 +465,63 @@ to a third over the ECO's own extraction at the sign-off's slow corner. The
 margins cover the sign-off's slow-corner wires, which run about a tenth over
 the layout's nominal extraction on long nets. The worst transition of each
 revision is reported against its repair target and its limit.
+
+9.5 Coupling noise
+------------------
+
+A glitch is a failure on the quiet nets that the trees and clocks carry: the
+two reset trees, which clear every register of their domain, the ``scan_en``
+tree, which selects the scan data of every flop, the port segments from
+``rst_core_n``, ``rst_dl_n`` and ``scan_en`` to the tree roots, and the clock
+nets above the leaf level, where a glitch is an extra clock edge. No sign-off
+check judges crosstalk, so the noise check estimates, for each of these nets
+at the slow and the fast corner, the largest glitch that its neighbours can
+put on it, as a share of the supply.
+
+The victim is held by its driver, whose holding resistance is the drive
+resistance of its Liberty pin (the larger of rising and falling), in series
+with the wire resistance to its farthest pin. Its capacitance is the net's
+total with its pins. Each neighbour that switches is a ramp of full swing over
+its sharpest edge in either mode (the timing's 20 to 80% transition,
+stretched to 0 to 100%), coupled through its coupling capacitance Cc. With
+holding resistance R, victim capacitance C and ramp time T, the peak of one
+neighbour is R Cc / T (1 - exp(-T / RC)) of the supply, and the peaks of all
+neighbours are added as if they switched together in the same direction. A
+neighbour held constant by case analysis in both modes does not switch.
+
+The couplings come from two extractions, and the larger estimate counts. The
+first is the sign-off's own corner SPEF. Its extraction rules couple only
+wires at the least spacing and give a wire two tracks away no coupling at
+all, and they take crossings over and under a wire as capacitance to ground.
+On the core reset tree's top net that leaves 12 fF of coupling in 485 fF. The
+second is the router's extraction, which keeps couplings to wires several
+tracks away and across layers (188 fF of 489 fF on the same net), scaled to
+the corner by the sign-off's own factors (1.12 slow, 0.88 fast).
+
+The limit is 0.40 of the supply. It is the least static noise margin of the
+receiving pins at the block's corners, 0.406 of the supply, set by the reset
+pin of ``sg13g2_sdfrbpq`` held high at the fast corner. The margins come from
+DC sweeps of the kit's cell netlists at the slow (1.08 V, 125 C) and fast
+(1.32 V, -40 C) corners. Each sweep takes the unity-gain points of the first
+stage that the pin drives, over every state of the stage's other inputs, and
+the table and its generator are kept with the check. The router prints no
+threshold for its own warning. Its estimate on the core reset top net, with
+that net's load raised step by step, first appeared at 0.62 of the supply, so
+the limit lies below the router's warning. The check fails if a receiving pin
+has no margin in the table, or if the limit is above the least margin.
+
+The estimate leaves out timing windows and logic correlation, so neighbours
+that never switch together are still added, and the static margin ignores
+the glitch's width, which a fast pulse needs more of to flip a stage. Both
+make it pessimistic. It also leaves out the skewed MOS corners, whose margins
+run about 0.04 below the slow and fast ones, supply noise and mismatch.
+
+Nets over the limit are rerouted on the routed final database with a rule of
+three times the least spacing on Metal1 to Metal5, which keeps the next track
+free on both sides. No cell is added, removed, resized or moved. The router
+also moves some neighbours of a rerouted net, and the stage lists them. At
+the limit of 0.40 no clock net is over, so no clock net is a target. A trial
+at 0.30 showed why that matters: wider spacing moved three upper clock nets
+onto Metal2 and Metal3, slowed one downlink clock branch by 130 ps at the fast
+corner, and hold at the downlink's scan inputs failed by 46 ps, which a
+metal-only revision cannot mend.
