@@ -136,7 +136,8 @@ if {$step eq "manifest"} {
     signoff_report.json  "sign-off report of this layout" \
     signoff_summary.txt  "verdict, checks and figures of the sign-off report" \
     hold_share.rpt       "hold buffer share of the cell area" \
-    eco_changes.rpt      "cells added, resized and moved by the ECO against their caps"]
+    eco_changes.rpt      "cells added, resized and moved by the ECO against their caps" \
+    wiring_changes.rpt   "nets rerouted by the noise cure, targets and moved neighbours"]
   foreach mode {func shift} {
     foreach corner {slow typ fast} {
       dict set contents ddmc_${mode}_$corner.sdc "$mode mode constraints with port delays for the $corner corner"
@@ -147,7 +148,16 @@ if {$step eq "manifest"} {
   if {[catch {exec git diff --quiet HEAD -- rtl flow constraints eco signoff}]} {
     append commit " with uncommitted changes to the layout sources"
   }
-  set revision_text [dict get {base "base revision (engineering model)" eco "flight revision (late change ECO)"} $revision]
+  set revision_names {
+    base   "base revision (engineering model)"
+    eco    "flight revision (late change ECO)"
+    si     "base revision, metal-only noise cure"
+    eco_si "flight revision, metal-only noise cure"
+  }
+  if {![dict exists $revision_names $revision]} {
+    views_fail "unknown revision $revision"
+  }
+  set revision_text [dict get $revision_names $revision]
 
   set stream [open $view_dir/README.txt w]
   puts $stream "ddmc hand-off views, $revision_text"
