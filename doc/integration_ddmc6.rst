@@ -107,3 +107,38 @@ the longer die. The chip feeds every stripe from its TopMetal2 grid. The
 sign-off IR figures of both revisions are in the run record of run r13, and
 the chip must hold the stripes within 2% of 1.2 V less the block's own drop,
 as for release 1.0.
+
+6 Release 1.1.1
+===============
+
+Release 1.1.1 is a metal-only revision of both revisions of release 1.1.
+The nets whose coupling noise was over the limit of 0.40 of the supply
+(specification, section 9.5) are rerouted at three times the least spacing,
+and the router moved some of their neighbours to make room. Everything else
+is as in release 1.1, and the chip sees the items below.
+
+==============================  ==================================================
+Item                            Release 1.1.1 against release 1.1
+==============================  ==================================================
+GDS                             wiring of the rerouted nets on Metal2 to Metal5;
+                                every other layer unchanged
+rerouted nets, base             2 ``scan_en`` tree nets and 51 neighbours
+rerouted nets, flight           1 ``scan_en`` tree net and 13 neighbours
+SPEF                            new extraction; nets beside or across the
+                                rerouted wiring differ (2,699 base and 1,892
+                                flight, 1,079 and 635 of them by more than 0.1%
+                                of their capacitance)
+Liberty timing models           written again from the new parasitics
+hand-off SDC                    the same constraints; port delays that follow
+                                the clock tree's latency move by 0.1 ps
+netlist                         unchanged (byte-equal)
+cells, places, fill             unchanged
+LEF                             unchanged (byte-equal)
+pins, outline                   unchanged
+supply stripes, clock tree      unchanged cells and supplies
+==============================  ==================================================
+
+The comparisons are between the hand-off folders of runs r13 and r15. A
+chip that has integrated release 1.1 takes the new GDS, SPEF, timing models
+and constraint files, and keeps its netlist, pin plan and floorplan. The two
+releases share the top cell name ``ddmc``, so a chip uses one or the other.

@@ -25,8 +25,11 @@ r10    ddmc6 clean run, base               sign-off   +0.970    0         +0.041
 r11    ddmc6 clean run, base               sign-off   +0.847    0         +0.024    0         0    1,027,880
 r12    ddmc6 clean run, base (stopped)     sign-off   +0.847    0         +0.024    0         0    1,027,880
 r13    ddmc6 clean run, base               sign-off   +1.019    0         +0.022    0         0    1,039,194
-r13    ddmc6 clean run, flight             sign-off   +1.054    0         +0.073    0         0    1,043,210
+r13    ddmc6 clean run, flight             sign-off   +1.054    0         +0.073    0         0    1,043,206
 r14    ddmc6 release runs, both            release    +1.019    0         +0.022    0         0    1,039,194
+r15    ddmc6 noise cure, base              sign-off   +1.019    0         +0.022    0         0    1,039,194
+r15    ddmc6 noise cure, flight            sign-off   +1.054    0         +0.073    0         0    1,043,206
+r16    noise cure release runs, both       release    +1.019    0         +0.022    0         0    1,039,194
 =====  ==================================  =========  ========  ========  ========  ========  ===  ==============
 
 The synthesis slack of r01 is the synthesis tool's own layout estimate for
@@ -59,3 +62,14 @@ recorded in ``signoff.csv``. Run r14 is the ``--release`` run of both
 derivative configurations on the layouts of r13 (SIGNOFF PASS, 30 and 31
 checks); its row gives the base revision, and its flight figures equal those
 of r13.
+
+Run r15, ``make record-si`` from an empty ``build/`` on commit 2c3a3b6,
+rebuilt both layouts of release 1.1 byte-equal to r13's, measured their
+coupling noise, rerouted the three nets over the limit in a metal-only stage
+and gave SIGNOFF PASS for both cured revisions (30 checks each), recorded in
+``signoff.csv`` (``r15-noise-cure.rst``). Every own check, the noise check
+and both proofs passed. It ended with exit 2 at the views manifest, which
+commit dac6f25 mended before the views were built on r15's build. Run r16 is
+the ``--release`` run of both cured configurations on the layouts of r15; its
+row gives the base revision, and its flight figures equal those of r15.
+

@@ -50,6 +50,40 @@ ddmc6_eco,setup_slack_ns,1.05383
 ddmc6_eco,synth_cells,41670
 ddmc6_eco,timed_endpoints,56546
 ddmc6_eco,wire_length_um,4.32801e+06
+ddmc6_eco_si,bench_bins_lost,0
+ddmc6_eco_si,bench_bins_per_cycle,1
+ddmc6_eco_si,bench_cycles,62332
+ddmc6_eco_si,bench_window_latency_cycles,10
+ddmc6_eco_si,cell_area_um2,1.04321e+06
+ddmc6_eco_si,core_area_um2,5.30904e+06
+ddmc6_eco_si,die_area_um2,5.40883e+06
+ddmc6_eco_si,excepted_endpoints,168
+ddmc6_eco_si,exceptions,10
+ddmc6_eco_si,hold_slack_ns,0.072748
+ddmc6_eco_si,max_delays_ns,8.695
+ddmc6_eco_si,period_ns,8.695
+ddmc6_eco_si,power_mw,86.0755
+ddmc6_eco_si,setup_slack_ns,1.05381
+ddmc6_eco_si,synth_cells,41670
+ddmc6_eco_si,timed_endpoints,56546
+ddmc6_eco_si,wire_length_um,4.32804e+06
+ddmc6_si,bench_bins_lost,0
+ddmc6_si,bench_bins_per_cycle,1
+ddmc6_si,bench_cycles,62332
+ddmc6_si,bench_window_latency_cycles,10
+ddmc6_si,cell_area_um2,1.03919e+06
+ddmc6_si,core_area_um2,5.30904e+06
+ddmc6_si,die_area_um2,5.40883e+06
+ddmc6_si,excepted_endpoints,168
+ddmc6_si,exceptions,10
+ddmc6_si,hold_slack_ns,0.022172
+ddmc6_si,max_delays_ns,8.695
+ddmc6_si,period_ns,8.695
+ddmc6_si,power_mw,86.0089
+ddmc6_si,setup_slack_ns,1.0191
+ddmc6_si,synth_cells,41670
+ddmc6_si,timed_endpoints,56546
+ddmc6_si,wire_length_um,4.35683e+06
 ddmc_eco,bench_bins_lost,0
 ddmc_eco,bench_bins_per_cycle,1
 ddmc_eco,bench_cycles,62192
