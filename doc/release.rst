@@ -146,7 +146,8 @@ sign-off or stated as limits.
   downlink reset's root net, from its synchronizer to the trunk, by up to
   0.84 (warnings of run r13's placement, tree, routing and ECO steps). No
   sign-off check judges crosstalk, and the held trees take no repair for it;
-  wider spacing on the trees' upper nets would be its cure.
+  wider spacing on the trees' upper nets would be its cure. Release 1.1.1
+  answers this item.
 - The flight revision's worst transition (0.835 ns) is over the ECO's own
   repair target (0.585 ns), though under its limit of 0.9 ns.
 - The limits of release 1.0 stand for the derivative as well: no DRC density
@@ -155,3 +156,106 @@ sign-off or stated as limits.
   stripes held at the supply, equivalence proofs from any power-up state
   with ``scan_en`` at 0, and two surviving mutants that change nothing the
   ports define (listed in the testbench notes).
+
+Release 1.1.1
+=============
+
+Release 1.1.1 is a metal-only revision of both revisions of release 1.1. A
+review of release 1.1 (items G4 to G6) found that no check measured coupling
+noise on the nets where a glitch is a failure. The noise check now measures
+every net of the reset and ``scan_en`` trees, their port segments and the
+upper clock nets against a limit of 0.40 of the supply (specification,
+section 9.5). The nets over it are rerouted at three times the least spacing
+on each released database, with no cell added, removed, resized or moved.
+Releases 1.0 and 1.1 stay as they are, and both still rebuild byte-equal to
+their runs r07 and r13.
+
+1 Contents
+----------
+
+The release is made from the files of commit 2c3a3b6, on which run r15 built
+both revisions, with the views manifest of commit dac6f25, and the records
+and notes that follow it. ``make views-si
+views-eco_si BLOCK=ddmc6`` builds the hand-off folders
+``build/ddmc6-si/views`` and ``build/ddmc6-eco-si/views`` with the contents
+of release 1.1 and, in place of the ECO's change report, the list of
+rerouted nets. The integration notes of the derivative give what the chip
+sees as changed: GDS metal, SPEF and the timing views. Pins, LEF, outline
+and netlist are unchanged.
+
+2 Sign-off
+----------
+
+==========================  ==================================  ==================================
+Run                         Base revision (``ddmc6_si``)        Flight revision (``ddmc6_eco_si``)
+==========================  ==================================  ==================================
+whole sign-off, recorded    SIGNOFF PASS, 30 checks, run r15    SIGNOFF PASS, 30 checks, run r15
+release run (--release)     SIGNOFF PASS, 31 checks, run r16    SIGNOFF PASS, 31 checks, run r16
+own checks, proof, noise    all pass, run r15                   all pass, run r15
+==========================  ==================================  ==================================
+
+The lock's limits of the derivative now hold its die area as a goal
+(5,408,000 to 5,409,600 um2), and the goals check passed on both revisions.
+
+Run r15 was ``make record-si`` from an empty ``build/`` on commit 2c3a3b6. It
+stopped with exit 2 at the views manifest after every sign-off, own check and
+proof had passed, and its views were built and read back on its build after
+commit dac6f25. The release runs (r16) read the layouts of r15 on the files of
+commit dac6f25, with ``runs/signoff.csv`` as r15 recorded it, and leave out
+the DRC deck's extra rules at this size, which r15 ran. Their verdict lines
+are in ``runs/excerpts/r16-release-ddmc6_si.txt`` and
+``runs/excerpts/r16-release-ddmc6_eco_si.txt``, and the figures of both
+revisions in the README's table and the record of run r15.
+
+Both configurations keep the released database's netlist, base layers (the
+same cells in the same places, fill too), clock tree, pins, pin order and
+outline in their ``[frozen]`` table, and the frozen check passed. Setup and
+hold are met at both corners in both modes. The base revision's thinnest
+margin, hold at the fast corner into lane 1's SRAM inputs, is +0.022 ns as in
+release 1.1.
+
+3 Review items
+--------------
+
+- G4: two ``scan_en`` nets of the base revision (0.456 and 0.403 of the
+  supply) and one of the flight revision (0.476) were over the limit and are
+  rerouted; every measured net is now under it (worst 0.367 and 0.396). The
+  router's own estimate still names the core reset tree's top net at 0.67,
+  which the noise check reads at 0.280 (base) and 0.287 (flight).
+- G5: the tree report gives each tree's port segment and port-to-leaf
+  figures beside the bounded root-to-leaf ones: 16 cells and 3.232 ns from
+  ``rst_core_n``, 13 and 2.188 ns from ``rst_dl_n``, 8 and 2.299 ns from
+  ``scan_en`` (base revision of release 1.1.1). The port segment's buffers
+  stay until an all-layer revision.
+- G6: the stage times each revision on the sign-off's SPEF, one corner a
+  session, and reads the sign-off's figures (flight worst transition 0.836 ns
+  against the sign-off's 0.835 ns); on its own extraction the router's
+  timer reads 0.686 ns.
+
+4 Open items
+------------
+
+Nothing is open in ``signoff/pending``. The items below are open outside the
+sign-off or stated as limits.
+
+- Release 1.0 has four ``scan_en`` tree nets over the noise limit in both
+  revisions (``net1714`` 0.462, ``net7949`` 0.445, ``net739`` 0.424 and
+  ``net696`` 0.408 in the flight revision, 0.459, 0.444, 0.422 and 0.408 in
+  the base), measured on its rebuilt layouts with the parasitics of a
+  timing-only sign-off run. The same metal-only stage would apply to it.
+  Release 1.0 is not changed in this release.
+- The router's crosstalk estimate names the core reset tree's top net at 0.67
+  of the supply on both revisions. The router does not say how it forms that
+  figure, and wider spacing did not lower it in a trial, so the noise check's
+  estimate (0.280 and 0.287) is the one judged.
+- The noise estimate is static and adds all neighbours as if they switched
+  together. It leaves out the skewed MOS corners, whose margins run about
+  0.04 below the slow and fast ones, supply noise and mismatch. The
+  sign-off's routing check holds the rerouted nets to the LEF's spacing, not
+  to their wider rule; the noise check reads their wiring as drawn.
+- The limits of release 1.1 stand: no DRC density rules, release runs without
+  the DRC deck's extra rules (run r15 ran them), one nominal extraction for
+  both SPEF files of the views, IR drop with the TopMetal1 stripes held at
+  the supply, equivalence proofs from any power-up state with ``scan_en`` at
+  0, two surviving mutants, and the flight revision's worst transition over
+  the ECO's own repair target though under its limit.
