@@ -34,6 +34,52 @@ module ddmc_tracker (
   logic [23:0] advance_doppler;
   logic [8:0]  blend_gain;
 
+`ifdef DDMC_SPEED_GRADE
+  // The speed grade adds in two halves over two cycles. The window sum
+  // reads the advance five cycles after the commit point, and the next
+  // commit point is at least one integration away.
+  logic        advance_high;
+  logic [12:0] delay_low;
+  logic [12:0] doppler_low;
+  logic [11:0] delay_high;
+  logic [11:0] doppler_high;
+  logic [11:0] delay_rate_high;
+  logic [11:0] doppler_rate_high;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      advance_high      <= 1'b0;
+      delay_low         <= '0;
+      doppler_low       <= '0;
+      delay_high        <= '0;
+      doppler_high      <= '0;
+      delay_rate_high   <= '0;
+      doppler_rate_high <= '0;
+      blend_gain        <= '0;
+    end else begin
+      advance_high <= integration_end;
+      if (integration_end) begin
+        delay_low         <= {1'b0, win_delay[11:0]} + {1'b0, delay_rate[11:0]};
+        doppler_low       <= {1'b0, win_doppler[11:0]} + {1'b0, doppler_rate[11:0]};
+        delay_high        <= win_delay[23:12];
+        doppler_high      <= win_doppler[23:12];
+        delay_rate_high   <= delay_rate[23:12];
+        doppler_rate_high <= doppler_rate[23:12];
+        blend_gain        <= gain;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      advance_delay   <= '0;
+      advance_doppler <= '0;
+    end else if (advance_high) begin
+      advance_delay   <= {delay_high + delay_rate_high + {11'd0, delay_low[12]}, delay_low[11:0]};
+      advance_doppler <= {doppler_high + doppler_rate_high + {11'd0, doppler_low[12]}, doppler_low[11:0]};
+    end
+  end
+`else
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       advance_delay   <= '0;
@@ -45,6 +91,7 @@ module ddmc_tracker (
       blend_gain      <= gain;
     end
   end
+`endif
 
   // ----------------------------------------------------------------
   // Gain times peak offset (stage 7)
