@@ -2,8 +2,8 @@
 # ddmc_func.sdc  Functional mode constraints
 # ----------------------------------------------------------------
 
-# The late change passes other values in through the sign-off mode's variables
-foreach {name value} {HOLD_UNCERTAINTY_NS 0.04 MAX_TRANSITION_NS 1.2} {
+# The late change and the speed grade pass other values in through the sign-off mode's variables
+foreach {name value} {CORE_PERIOD_NS 8.695 HOLD_UNCERTAINTY_NS 0.04 MAX_TRANSITION_NS 1.2} {
     if {![info exists $name] && [info exists ::env($name)]} { set $name $::env($name) }
     if {![info exists $name]} { set $name $value }
 }
@@ -22,7 +22,7 @@ proc ddmc_ports_except {ports patterns} {
 # ----------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------
-create_clock -name clk_core -period 8.695 [get_ports clk_core]
+create_clock -name clk_core -period $CORE_PERIOD_NS [get_ports clk_core]
 create_clock -name clk_dl   -period 20.0  [get_ports clk_dl]
 
 set_clock_uncertainty -setup 0.26                 [all_clocks]
@@ -91,14 +91,14 @@ set_output_delay {*}$core_outside -min 0.0 $other_outputs
 # Resets
 # ----------------------------------------------------------------
 # The port resets are asynchronous and reach only the reset synchronizers, so they are bounded to one core period and have no hold check
-set_max_delay 8.695 -ignore_clock_latency -from $reset_ports
+set_max_delay $CORE_PERIOD_NS -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # ----------------------------------------------------------------
 # Crossings between clk_core and clk_dl
 # ----------------------------------------------------------------
 # The clocks are asynchronous and every crossing passes a synchronizer or is a FIFO word held until its pointer is synchronized, so each direction is bounded to one core period and has no hold check
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_dl]
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_dl]   -to [get_clocks clk_core]
+set_max_delay $CORE_PERIOD_NS -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_dl]
+set_max_delay $CORE_PERIOD_NS -ignore_clock_latency -from [get_clocks clk_dl]   -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_dl]
 set_false_path -hold -from [get_clocks clk_dl]   -to [get_clocks clk_core]
