@@ -11,11 +11,13 @@ GATESYN ?= gatesyn
 POPPY   ?= poppy
 EQCHECK ?= eqcheck
 
-# The block under work: ddmc (release 1.0) or its six-channel derivative ddmc6
-BLOCK            ?= ddmc
-DESIGN_JSON_ddmc  = design.json
-DESIGN_JSON_ddmc6 = design6.json
-DESIGN_JSON      ?= $(DESIGN_JSON_$(BLOCK))
+# The block under work: ddmc (release 1.0), its six-channel derivative ddmc6
+# or the derivative's 140 MHz speed grade ddmc6_140m
+BLOCK                 ?= ddmc
+DESIGN_JSON_ddmc       = design.json
+DESIGN_JSON_ddmc6      = design6.json
+DESIGN_JSON_ddmc6_140m = design6_140m.json
+DESIGN_JSON           ?= $(DESIGN_JSON_$(BLOCK))
 
 design_field = $(shell python3 -c 'import json; v = json.load(open("$(DESIGN_JSON)"))$(1); print(v if isinstance(v, str) else " ".join(v))' 2>/dev/null)
 
@@ -23,6 +25,7 @@ RTL_FILES   ?= $(or $(call design_field,["files"]),$(sort $(wildcard rtl/*.sv)))
 BENCH_FILES ?= $(call design_field,["bench"]["files"])
 BENCH_TOP   ?= $(call design_field,["bench"]["top"])
 RTL_DEFINES ?= $(call design_field,.get("defines") or [])
+CORE_PERIOD ?= $(call design_field,["clocks"][0]["period_ns"])
 
 STD_LIB  = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIB = $(SRAM_KIT)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
@@ -44,7 +47,8 @@ SYNTH_STAMP  = $(SYNTH_DIR).stamp
 
 $(SYNTH_STAMP): synth_stamp_force $(SYNTH_INPUTS)
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(SYNTH_INPUTS); echo "NUM_CHANNELS=$(NUM_CHANNELS)"; $(if $(RTL_DEFINES),echo "DEFINES=$(RTL_DEFINES)";) } | sha256sum > $@.new
+	@{ sha256sum $(SYNTH_INPUTS); echo "NUM_CHANNELS=$(NUM_CHANNELS)"; $(if $(RTL_DEFINES),echo "DEFINES=$(RTL_DEFINES)";) \
+	   $(if $(SDC_VARS),echo "SDC_VARS=$(SDC_VARS)";) } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: synthesis"; fi
 
 .PHONY: synth_stamp_force
@@ -53,7 +57,7 @@ synth_stamp_force:
 $(SYNTH_DIR)/ddmc.v: $(SYNTH_STAMP)
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
-	$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl \
+	$(SDC_VARS) $(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl \
 	    FILES="$(RTL_FILES)" SDC=$(SYNTH_SDC) OUT=$(SYNTH_DIR) THREADS=$(THREADS) \
 	    $(if $(NUM_CHANNELS),NUM_CHANNELS=$(NUM_CHANNELS)) $(if $(RTL_DEFINES),DEFINES="$(RTL_DEFINES)") \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -74,13 +78,13 @@ SIM_MODELS    = -DFUNCTIONAL $(addprefix -D,$(RTL_DEFINES)) \
 sim:
 	mkdir -p $(SIM_DIR)
 	$(POPPY) sim $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SIM_SEED) \
-	    $(SIM_PLUSARGS) +period_ns=8.695 > $(SIM_DIR)/rtl.log 2>&1; status=$$?; tail -20 $(SIM_DIR)/rtl.log; exit $$status
+	    $(SIM_PLUSARGS) +period_ns=$(CORE_PERIOD) > $(SIM_DIR)/rtl.log 2>&1; status=$$?; tail -20 $(SIM_DIR)/rtl.log; exit $$status
 
 # The netlist runs from unknown register values with the kit's cell models and no delays
 sim-gates: $(SYNTH_DIR)/ddmc.v
 	mkdir -p $(SIM_DIR)
 	$(POPPY) sim -nospecify $(SIM_MODELS) $(SYNTH_DIR)/ddmc.v $(BENCH_FILES) --top $(BENCH_TOP) \
-	    --seed $(SIM_SEED) $(SIM_PLUSARGS) +period_ns=8.695 > $(SIM_DIR)/gates.log 2>&1; status=$$?; tail -20 $(SIM_DIR)/gates.log; exit $$status
+	    --seed $(SIM_SEED) $(SIM_PLUSARGS) +period_ns=$(CORE_PERIOD) > $(SIM_DIR)/gates.log 2>&1; status=$$?; tail -20 $(SIM_DIR)/gates.log; exit $$status
 
 # Four-state check: no control output is unknown once reset has acted,
 # on the RTL and on the final netlist, which starts from unknown values
@@ -92,14 +96,14 @@ xcheck: xcheck-rtl xcheck-gates
 xcheck-rtl:
 	mkdir -p $(SIM_DIR)
 	$(POPPY) sim $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) --seed 13 --threads 1 \
-	    +test=xcheck +seed=13 +period_ns=8.695 > $(SIM_DIR)/xcheck_rtl.log 2>&1; status=$$?; \
+	    +test=xcheck +seed=13 +period_ns=$(CORE_PERIOD) > $(SIM_DIR)/xcheck_rtl.log 2>&1; status=$$?; \
 	    tail -3 $(SIM_DIR)/xcheck_rtl.log; [ $$status -eq 0 ] && tail -1 $(SIM_DIR)/xcheck_rtl.log | grep -qx 'BENCH PASS'
 
 xcheck-gates:
 	mkdir -p $(SIM_DIR)
 	test -f $(XCHECK_NETLIST)
 	$(POPPY) sim -nospecify $(SIM_MODELS) $(XCHECK_NETLIST) $(BENCH_FILES) --top $(BENCH_TOP) --seed 13 --threads 1 \
-	    +test=xcheck +seed=13 +period_ns=8.695 > $(SIM_DIR)/xcheck_gates.log 2>&1; status=$$?; \
+	    +test=xcheck +seed=13 +period_ns=$(CORE_PERIOD) > $(SIM_DIR)/xcheck_gates.log 2>&1; status=$$?; \
 	    tail -3 $(SIM_DIR)/xcheck_gates.log; [ $$status -eq 0 ] && tail -1 $(SIM_DIR)/xcheck_gates.log | grep -qx 'BENCH PASS'
 
 # ----------------------------------------------------------------
