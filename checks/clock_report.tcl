@@ -21,8 +21,8 @@ set corner     [env_or CLOCK_CORNER slow]
 set def_file   [env_or CLOCK_DEF build/ddmc/final.def]
 set sdc_file   [env_or CLOCK_SDC constraints/ddmc_func.sdc]
 set work_dir   [env_or CLOCK_WORK build/ddmc/clock_report]
-set lead_min   [env_or CLOCK_LEAD_MIN 0.3]
-set lead_max   [env_or CLOCK_LEAD_MAX 0.5]
+set lead_min   [env_or CLOCK_LEAD_MIN [lindex $sram_clock_lead_bounds 0]]
+set lead_max   [env_or CLOCK_LEAD_MAX [lindex $sram_clock_lead_bounds 1]]
 set rules_file $platform_dir/rcx_patterns.rules
 
 # Port registers are judged against the mean arrival, with macros in
@@ -42,8 +42,9 @@ file mkdir $work_dir
 # ----------------------------------------------------------------
 switch $corner {
   slow    { set corner_libs $slow_libs }
+  typ     { set corner_libs $typ_libs }
   fast    { set corner_libs $fast_libs }
-  default { check_fail "corner $corner is neither slow nor fast" }
+  default { check_fail "corner $corner is not slow, typ or fast" }
 }
 read_lef $tech_lef
 read_lef $cell_lef
@@ -125,6 +126,19 @@ foreach key [array names arrival_of clk_core,*] {
   }
 }
 
+# Where the lead is planned as the read path sees it, each macro gets
+# the lead against its earliest capture register, derates included,
+# and the read path's setup slack, and that lead is the one judged.
+if {$sram_clock_lead_capture} {
+  source $check_dir/../flow/macro_lead.tcl
+  set lead_corner_options {}
+  foreach db_inst [[ord::get_db_block] getInsts] {
+    if {[[$db_inst getMaster] getName] eq $sram_master} {
+      set db_macro([string map {\\ ""} [$db_inst getName]]) $db_inst
+    }
+  }
+}
+
 puts ""
 puts [format "%-42s %-6s %9s %9s %9s %s" macro pin macro_ns lane_ns lead_ns verdict]
 set macro_count 0
@@ -143,11 +157,23 @@ foreach inst [get_cells -hierarchical *] {
     set arrival [pin_arrival [get_pins $name/$pin_name]]
     set lead [expr {$lane_mean - $arrival}]
     set verdict ok
-    if {$lead < $lead_min || $lead > $lead_max} {
+    if {!$sram_clock_lead_capture && ($lead < $lead_min || $lead > $lead_max)} {
       set verdict "outside $lead_min to $lead_max"
       incr lead_misses
     }
     puts [format "%-42s %-6s %9.3f %9.3f %9.3f %s" $name $pin_name $arrival $lane_mean $lead $verdict]
+  }
+  if {$sram_clock_lead_capture} {
+    set inst_db $db_macro($name)
+    set capture [capture_lead $inst_db]
+    # The window holds at the slow corner; the other corners report
+    set verdict [expr {$corner eq "slow" ? "ok" : "reported"}]
+    if {$corner eq "slow" && ($capture < $lead_min || $capture > $lead_max)} {
+      set verdict "outside $lead_min to $lead_max"
+      incr lead_misses
+    }
+    puts [format "%-42s %-6s %9s %9s %9.3f %s (read path setup slack %.3f ns)" $name capture - - $capture \
+      $verdict [read_slack $inst_db]]
   }
 }
 if {$macro_count == 0} {

@@ -168,9 +168,48 @@ proc resized_beyond {cap_um} {
 
 remove_fillers
 global_route -start_incremental
+# Macro clock drivers whose lead left the window on the routed wires
+# get the size that brings it back nearest the planned lead, ahead of
+# the repairs.
+if {$eco_macro_lead_window ne ""} {
+  source $flow_dir/macro_lead.tcl
+  lassign $eco_macro_lead_window lead_low lead_high
+  set trimmed 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
+      continue
+    }
+    set lead [capture_lead $inst]
+    if {$lead >= $lead_low && $lead <= $lead_high && [read_slack $inst] >= $sram_read_margin} {
+      continue
+    }
+    set driver ""
+    foreach iterm [[[$inst findITerm A_CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set best [list [lead_cost $inst] [[$driver getMaster] getName]]
+    foreach master $sram_clock_drivers {
+      replace_cell [$driver getName] $master
+      set distance [lead_cost $inst]
+      if {$distance < [lindex $best 0]} {
+        set best [list $distance $master]
+      }
+    }
+    replace_cell [$driver getName] [lindex $best 1]
+    puts [format "ECO %s lead %.3f ns, driver %s now %s: lead %.3f ns" [$inst getName] $lead [$driver getName] \
+      [lindex $best 1] [capture_lead $inst]]
+    incr trimmed
+  }
+}
 repair_transition
+if {$eco_setup_margin ne ""} {
+  repair_timing -setup -setup_margin $eco_setup_margin
+}
 repair_timing -hold -hold_margin $eco_hold_margin
 legalize_changed
+
 
 # A driver that grew where its row has no room beside it would move
 # past the cap. It gets its base size back and is held, so that the
@@ -342,6 +381,97 @@ if {$antenna_count != 0} {
 }
 if {[file size $report_dir/eco_route_drc.rpt] != 0} {
   eco_fail "the router left markers in $report_dir/eco_route_drc.rpt"
+}
+
+# ----------------------------------------------------------------
+# Macro clock leads on the routed wires
+# ----------------------------------------------------------------
+# The global routes misjudge a long feed wire by up to 0.2 ns, so a lead
+# still outside the window on the extracted wires gets the feed and
+# driver whose estimate, shifted by the macro's own error between the
+# estimate and the extraction, comes nearest the planned lead. The
+# changed nets are routed again and the leads extracted anew.
+proc lead_outliers {} {
+  global sram_master sram_clock_lead_bounds sram_read_margin
+  lassign $sram_clock_lead_bounds low high
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+      set lead [capture_lead $inst]
+      if {$lead < $low || $lead > $high || [read_slack $inst] < $sram_read_margin} {
+        lappend found [list $inst $lead]
+      }
+    }
+  }
+  return $found
+}
+
+if {$eco_macro_lead_window ne ""} {
+  for {set round 1} {$round <= $eco_lead_rounds} {incr round} {
+    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+    set outliers [lead_outliers]
+    puts "ECO lead round $round: [llength $outliers] macro clock leads outside the window"
+    if {[llength $outliers] == 0} {
+      break
+    }
+    estimate_parasitics -global_routing
+    set touched_nets {}
+    foreach entry $outliers {
+      lassign $entry inst extracted
+      set driver [macro_clock_driver $inst]
+      set driver_input [$driver findITerm A]
+      set error [expr {$extracted - [capture_lead $inst]}]
+      set best ""
+      foreach feed [macro_feeds $inst [$driver_input getNet]] {
+        if {[$driver_input getNet] ne $feed} {
+          if {[net_load_count $feed] >= $cts_cluster_size} {
+            continue
+          }
+          $driver_input disconnect
+          $driver_input connect $feed
+          global_route -start_incremental
+          global_route -end_incremental
+        }
+        foreach master $sram_clock_drivers {
+          replace_cell [$driver getName] $master
+          estimate_parasitics -global_routing
+          set predicted [expr {[capture_lead $inst] + $error}]
+          set cost [expr {abs($predicted - $sram_clock_lead)}]
+          if {[read_slack $inst] < $sram_read_margin} {
+            set cost [expr {$cost + 10.0}]
+          }
+          if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $feed $master $predicted]
+          }
+        }
+      }
+      lassign $best cost feed master predicted
+      if {[$driver_input getNet] ne $feed} {
+        $driver_input disconnect
+        $driver_input connect $feed
+      }
+      replace_cell [$driver getName] $master
+      puts [format "ECO %s lead %.3f ns on the wires, fed from %s by %s, %.3f ns expected" [$inst getName] \
+        $extracted [$feed getName] $master $predicted]
+      lappend touched_nets $feed [[$driver findITerm X] getNet]
+    }
+    legalize_changed
+    global_route -start_incremental
+    foreach net [lsort -unique $touched_nets] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $report_dir/eco_route_drc.rpt -bottom_routing_layer $min_routing_layer \
+      -top_routing_layer $max_routing_layer
+  }
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  set outliers [lead_outliers]
+  foreach entry $outliers {
+    lassign $entry inst lead
+    puts [format "ECO %s lead %.3f ns stays outside the window" [$inst getName] $lead]
+  }
 }
 
 # ----------------------------------------------------------------

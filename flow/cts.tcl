@@ -26,6 +26,20 @@ clock_tree_synthesis -buf_list $cts_buffer_list -root_buf $cts_root_buffer \
   -max_skew $cts_max_skew
 set_propagated_clock [all_clocks]
 
+# Clock nets above the leaves keep their neighbours further away from
+# here on, against coupling noise on the tree.
+if {$clock_net_spacing ne ""} {
+  create_ndr -name clock_space -spacing $clock_net_spacing
+  set ruled 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[regexp $clock_net_pattern [$net getName]]} {
+      assign_ndr -ndr clock_space -net [$net getName]
+      incr ruled
+    }
+  }
+  puts "CTS $ruled clock nets above the leaves get spacing $clock_net_spacing"
+}
+
 # Port budgets count from the built tree, so the constraints are read again
 set ::clock_tree_built 1
 source $flow_dir/read_constraints.tcl
@@ -36,7 +50,7 @@ estimate_parasitics -placement
 # Early SRAM clocks
 # ----------------------------------------------------------------
 # Each macro's two clock pins get a driver of their own below the pins,
-# fed from a tree net up to three levels above the lane's leaf nets.
+# fed from a tree net a few levels above the lane's leaf nets.
 # Feed and driver, a buffer or a delay cell, are chosen together, so that
 # the pins lead the lane registers by the planned amount at the slow
 # corner. A whole tree level alone is too coarse a step.
@@ -74,6 +88,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+source $flow_dir/macro_lead.tcl
+
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} {
     continue
@@ -96,7 +112,7 @@ foreach inst [$block getInsts] {
 
   # Feeds: the macro's tree net and the nets above it
   set feeds {}
-  for {set level 0} {$level <= 3 && $net ne "NULL"} {incr level} {
+  for {set level 0} {$level <= $sram_clock_feed_levels && $net ne "NULL"} {incr level} {
     lappend feeds $net
     set driver [net_driver $net]
     if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
@@ -120,6 +136,9 @@ foreach inst [$block getInsts] {
   set driver [$block findInst $driver_name]
   set driver_input [$driver findITerm A]
 
+  if {$sram_clock_feed_exclude ne ""} {
+    set feeds [lmap feed $feeds {expr {[regexp $sram_clock_feed_exclude [$feed getName]] ? [continue] : $feed}}]
+  }
   set best ""
   foreach feed $feeds {
     if {[$driver_input getNet] ne $feed} {
@@ -132,8 +151,13 @@ foreach inst [$block getInsts] {
     estimate_parasitics -placement
     foreach master $sram_clock_drivers {
       replace_cell $driver_name $master
-      set lead [expr {$register_arrival - [clock_arrival $inst A_CLK]}]
-      set distance [expr {abs($lead - $sram_clock_lead)}]
+      if {$sram_clock_lead_capture} {
+        set lead [capture_lead $inst]
+        set distance [lead_cost $inst]
+      } else {
+        set lead [expr {$register_arrival - [clock_arrival $inst A_CLK]}]
+        set distance [expr {abs($lead - $sram_clock_lead)}]
+      }
       if {$best eq "" || $distance < [lindex $best 0]} {
         set best [list $distance $feed $master $lead]
       }
@@ -147,8 +171,13 @@ foreach inst [$block getInsts] {
   replace_cell $driver_name $master
   estimate_parasitics -placement
   set lead [expr {$register_arrival - [clock_arrival $inst A_CLK]}]
-  puts [format "CTS %s leads its lane registers by %.3f ns behind %s (%s) on %s" \
-    $name $lead $driver_name $master [$feed getName]]
+  if {$sram_clock_lead_capture} {
+    puts [format "CTS %s leads its read data registers by %.3f ns (lane mean %.3f ns, read slack %.3f ns) behind %s (%s) on %s" \
+      $name [capture_lead $inst] $lead [read_slack $inst] $driver_name $master [$feed getName]]
+  } else {
+    puts [format "CTS %s leads its lane registers by %.3f ns behind %s (%s) on %s" \
+      $name $lead $driver_name $master [$feed getName]]
+  }
 }
 
 # ----------------------------------------------------------------
@@ -157,7 +186,7 @@ foreach inst [$block getInsts] {
 repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 estimate_parasitics -placement

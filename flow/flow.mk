@@ -10,11 +10,27 @@ LAYOUT_SDC       ?= constraints/ddmc_func.sdc
 LAYOUT_SHIFT_SDC ?= constraints/ddmc_shift.sdc
 LAYOUT_LOGS       = $(LAYOUT_DIR)/logs
 
-# A derivative's settings, read after flow/settings.tcl
-BLOCK_SETTINGS_ddmc6 = flow/settings_ddmc6.tcl
-BLOCK_SETTINGS       = $(BLOCK_SETTINGS_$(BLOCK))
+# A derivative's settings, read after flow/settings.tcl, and the files
+# that they read in turn
+BLOCK_SETTINGS_ddmc6      = flow/settings_ddmc6.tcl
+BLOCK_SETTINGS_ddmc6_140m = flow/settings_ddmc6_140m.tcl
+BLOCK_SETTINGS            = $(BLOCK_SETTINGS_$(BLOCK))
+SETTINGS_READ_ddmc6_140m  = flow/settings_ddmc6.tcl
+BLOCK_SETTINGS_INPUTS     = $(BLOCK_SETTINGS) $(SETTINGS_READ_$(BLOCK))
 
 export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC LAYOUT_SHIFT_SDC BLOCK_SETTINGS
+
+# The speed grade's core period and flight targets reach the constraints
+# through the environment of every stage and check of that block. Other
+# blocks get the constraints' own values, even when a make of the grade
+# starts them.
+SDC_VARS_ddmc6_140m = CORE_PERIOD_NS=7.142 HOLD_UNCERTAINTY_NS=0.06 MAX_TRANSITION_NS=0.9
+SDC_VARS            = $(SDC_VARS_$(BLOCK))
+ifneq ($(SDC_VARS),)
+$(foreach var,$(SDC_VARS),$(eval export $(var)))
+else
+unexport CORE_PERIOD_NS HOLD_UNCERTAINTY_NS MAX_TRANSITION_NS
+endif
 
 # ----------------------------------------------------------------
 # Content stamps
@@ -23,19 +39,19 @@ export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC LAYOUT_SHIFT_SDC BLOCK_SETTINGS
 # its date: the stamp is rewritten only when the hash differs.
 define content_stamp
 	@mkdir -p $(dir $@) $(LAYOUT_LOGS)
-	@sha256sum $(1) | sha256sum > $@.new
+	@{ sha256sum $(1); $(if $(SDC_VARS),echo "SDC_VARS=$(SDC_VARS)";) } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(notdir $@)"; fi
 endef
 
-FLOORPLAN_INPUTS = flow/floorplan.tcl flow/scan_swap.tcl flow/libraries.tcl flow/settings.tcl $(BLOCK_SETTINGS) flow/read_constraints.tcl flow/check_constraints.tcl \
+FLOORPLAN_INPUTS = flow/floorplan.tcl flow/scan_swap.tcl flow/libraries.tcl flow/settings.tcl $(BLOCK_SETTINGS_INPUTS) flow/read_constraints.tcl flow/check_constraints.tcl \
                    $(LAYOUT_SDC) $(LAYOUT_NETLIST)
-PLACE_INPUTS     = flow/place.tcl flow/scan_stitch.tcl flow/signal_trees.tcl flow/libraries.tcl flow/settings.tcl $(BLOCK_SETTINGS) flow/read_constraints.tcl flow/check_constraints.tcl \
+PLACE_INPUTS     = flow/place.tcl flow/scan_stitch.tcl flow/signal_trees.tcl flow/libraries.tcl flow/settings.tcl $(BLOCK_SETTINGS_INPUTS) flow/read_constraints.tcl flow/check_constraints.tcl \
                    $(LAYOUT_SDC) $(LAYOUT_DIR)/floorplan.odb
-CTS_INPUTS       = flow/cts.tcl flow/libraries.tcl flow/settings.tcl $(BLOCK_SETTINGS) flow/read_constraints.tcl \
+CTS_INPUTS       = flow/cts.tcl flow/macro_lead.tcl flow/libraries.tcl flow/settings.tcl $(BLOCK_SETTINGS_INPUTS) flow/read_constraints.tcl \
                    $(LAYOUT_SDC) $(LAYOUT_DIR)/placed.odb
-ROUTE_INPUTS     = flow/route.tcl flow/libraries.tcl flow/settings.tcl $(BLOCK_SETTINGS) flow/read_constraints.tcl \
+ROUTE_INPUTS     = flow/route.tcl flow/macro_lead.tcl flow/libraries.tcl flow/settings.tcl $(BLOCK_SETTINGS_INPUTS) flow/read_constraints.tcl \
                    $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(LAYOUT_DIR)/cts.odb
-FINISH_INPUTS    = flow/finish.tcl flow/libraries.tcl flow/settings.tcl $(BLOCK_SETTINGS) flow/read_constraints.tcl \
+FINISH_INPUTS    = flow/finish.tcl flow/libraries.tcl flow/settings.tcl $(BLOCK_SETTINGS_INPUTS) flow/read_constraints.tcl \
                    $(LAYOUT_SDC) $(LAYOUT_DIR)/routed.odb
 
 .PHONY: floorplan place cts route finish gds placed_image final_image floorplan_check floorplan_check_bad floorplan_fit_bad layout_stamps_force \
@@ -157,18 +173,25 @@ floorplan_fit_bad: $(LAYOUT_NETLIST)
 CHECK_LAYOUT ?= $(LAYOUT_DIR)
 CHECK_LOGS    = $(CHECK_LAYOUT)/checks
 
+# The speed grade reports its macro clock leads at every corner
+CLOCK_CORNERS_ddmc6_140m = slow typ fast
+CLOCK_CORNERS            = $(or $(CLOCK_CORNERS_$(BLOCK)),slow fast)
+CLOCK_LEAD_BAD_ddmc6_140m = CLOCK_LEAD_MIN=1.2 CLOCK_LEAD_MAX=1.5
+CLOCK_LEAD_BAD            = $(or $(CLOCK_LEAD_BAD_$(BLOCK)),CLOCK_LEAD_MIN=0.6 CLOCK_LEAD_MAX=0.8)
+
 clock_report: $(CHECK_LAYOUT)/final.def
 	@mkdir -p $(CHECK_LOGS)
-	set -o pipefail; for corner in slow fast; do \
+	set -o pipefail; for corner in $(CLOCK_CORNERS); do \
 	  CLOCK_CORNER=$$corner CLOCK_DEF=$< CLOCK_WORK=$(CHECK_LOGS) \
 	    openroad -no_splash -threads $(PNR_THREADS) -exit checks/clock_report.tcl 2>&1 \
 	    | tee $(CHECK_LOGS)/clock_report_$$corner.log | grep -v '^\[INFO\|^read\|WARNING STA-1010' || exit 1; \
 	done
 
-# A lead of at least 0.6 ns is beyond this layout, so the check must fail
+# A lead bound beyond this layout's leads (0.6 to 0.8 ns for the
+# releases, 1.2 to 1.5 ns for the speed grade), so the check must fail
 clock_report_bad: $(CHECK_LAYOUT)/final.def
 	@mkdir -p $(CHECK_LOGS)
-	@if CLOCK_CORNER=slow CLOCK_DEF=$< CLOCK_WORK=$(CHECK_LOGS) CLOCK_LEAD_MIN=0.6 CLOCK_LEAD_MAX=0.8 \
+	@if CLOCK_CORNER=slow CLOCK_DEF=$< CLOCK_WORK=$(CHECK_LOGS) $(CLOCK_LEAD_BAD) \
 	  openroad -no_splash -threads $(PNR_THREADS) -exit checks/clock_report.tcl > $(CHECK_LOGS)/clock_report_bad.log 2>&1; then \
 	  echo "clock report passed a lead bound that the layout cannot meet"; exit 1; fi
 	@grep '^CHECK FAIL: .* macro clock pins lead' $(CHECK_LOGS)/clock_report_bad.log

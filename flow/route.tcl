@@ -22,13 +22,198 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------
+# Macro clock lead on the global routes
+# ----------------------------------------------------------------
+# The placement estimate misjudges the leads by up to 0.1 ns, so each
+# macro clock driver is sized again on the global routes when its lead
+# strays from the middle of the window. This stage does it after timing
+# repair for a lead against the lane mean, and before it for a lead as
+# the read path sees it.
+set scan_masters [dict values $scan_flop_map]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $scan_masters && [regexp $lane_name_pattern [$inst getName] -> lane]} {
+    lappend lane_registers($lane) $inst
+  }
+}
+
+proc clock_arrival {inst pin} {
+  set sta_pin [sta::find_pin "[$inst getName]/$pin"]
+  return [expr {1e9 * [sta::Pin_arrival $sta_pin rise max]}]
+}
+
+source $flow_dir/macro_lead.tcl
+
+# Against the lane registers' mean, or as the read path's setup sees it
+proc macro_lead {inst} {
+  global lane_registers sram_name_pattern sram_clock_lead_capture
+  if {$sram_clock_lead_capture} {
+    return [capture_lead $inst]
+  }
+  regexp $sram_name_pattern [$inst getName] -> lane half
+  set total 0.0
+  foreach register $lane_registers($lane) {
+    set total [expr {$total + [clock_arrival $register CLK]}]
+  }
+  return [expr {$total / [llength $lane_registers($lane)] - [clock_arrival $inst A_CLK]}]
+}
+
+# Lead against the lane mean, or the read path's cost of the lead
+proc macro_cost {inst} {
+  global sram_clock_lead sram_clock_lead_capture
+  if {$sram_clock_lead_capture} {
+    return [lead_cost $inst]
+  }
+  return [expr {abs([macro_lead $inst] - $sram_clock_lead)}]
+}
+
+
+proc report_macro_leads {block stage} {
+  global sram_master
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+      set driver [macro_clock_driver $inst]
+      puts [format "ROUTE %s lead %.3f ns at %s, driver %s (%s)" [$inst getName] [macro_lead $inst] $stage \
+        [$driver getName] [[$driver getMaster] getName]]
+    }
+  }
+}
+
+# Drivers are resized towards the planned lead. With the lead taken as
+# the read path sees it, a lead still outside the window gets another
+# feed, since the long feed wire is slower on the global routes than its
+# estimate. A new load on an upper tree net moves the other macros'
+# leads too, so the passes repeat.
+proc resize_macro_drivers {block} {
+  global sram_master sram_clock_drivers sram_clock_lead sram_clock_lead_window
+  set resized 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
+      continue
+    }
+    set driver [macro_clock_driver $inst]
+    if {$driver eq "" || ![string match clkbuf_sram* [$driver getName]]} {
+      puts "ROUTE FAIL: [$inst getName] has no clock driver of its own"
+      exit 1
+    }
+    set lead [macro_lead $inst]
+    if {abs($lead - $sram_clock_lead) <= $sram_clock_lead_window && [macro_cost $inst] < 10.0} {
+      continue
+    }
+    set best [list [macro_cost $inst] [[$driver getMaster] getName]]
+    foreach master $sram_clock_drivers {
+      replace_cell [$driver getName] $master
+      set distance [macro_cost $inst]
+      if {$distance < [lindex $best 0]} {
+        set best [list $distance $master]
+      }
+    }
+    replace_cell [$driver getName] [lindex $best 1]
+    incr resized
+  }
+  if {$resized} {
+    detailed_placement
+    global_route -start_incremental
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  }
+  return $resized
+}
+
+proc refeed_macros {block} {
+  global sram_master sram_clock_drivers sram_clock_lead sram_clock_lead_window cts_cluster_size
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
+      continue
+    }
+    set lead [macro_lead $inst]
+    if {abs($lead - $sram_clock_lead) <= $sram_clock_lead_window && [macro_cost $inst] < 10.0} {
+      continue
+    }
+    set driver [macro_clock_driver $inst]
+    set driver_input [$driver findITerm A]
+    set feeds [macro_feeds $inst [$driver_input getNet]]
+    set best [list [macro_cost $inst] [lindex $feeds 0] [[$driver getMaster] getName]]
+    foreach feed $feeds {
+      if {[$driver_input getNet] ne $feed} {
+        if {[net_load_count $feed] >= $cts_cluster_size} {
+          continue
+        }
+        $driver_input disconnect
+        $driver_input connect $feed
+        global_route -start_incremental
+        global_route -end_incremental
+      }
+      foreach master $sram_clock_drivers {
+        replace_cell [$driver getName] $master
+        estimate_parasitics -global_routing
+        set trial [macro_cost $inst]
+        if {$trial < [lindex $best 0]} {
+          set best [list $trial $feed $master]
+        }
+      }
+    }
+    lassign $best distance feed master
+    if {[$driver_input getNet] ne $feed} {
+      $driver_input disconnect
+      $driver_input connect $feed
+    }
+    replace_cell [$driver getName] $master
+    detailed_placement
+    global_route -start_incremental
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    puts [format "ROUTE %s fed from %s (%s): lead %.3f ns, was %.3f ns" [$inst getName] [$feed getName] $master \
+      [macro_lead $inst] $lead]
+    incr moved
+  }
+  return $moved
+}
+
+proc set_macro_clocks {block} {
+  global sram_clock_lead_passes sram_clock_lead_capture
+  for {set pass 1} {$pass <= $sram_clock_lead_passes} {incr pass} {
+    set changed [resize_macro_drivers $block]
+    if {$sram_clock_lead_capture} {
+      incr changed [refeed_macros $block]
+    }
+    puts "ROUTE macro clock pass $pass: $changed drivers changed"
+    if {$changed == 0} {
+      break
+    }
+  }
+  report_macro_leads $block "global route"
+}
+
+# ----------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# The upper nets of the reset and scan enable trees, and their port
+# nets, keep their neighbours two tracks away against coupling noise.
+if {$quiet_net_spacing ne ""} {
+  create_ndr -name quiet_space -spacing $quiet_net_spacing
+  set ruled 0
+  foreach net [$block getNets] {
+    if {[regexp $quiet_net_pattern [$net getName]]} {
+      assign_ndr -ndr quiet_space -net [$net getName]
+      incr ruled
+    }
+  }
+  puts "ROUTE $ruled quiet nets get spacing $quiet_net_spacing"
+}
+
 global_route -congestion_report_file $report_dir/congestion.rpt
 estimate_parasitics -global_routing
+
+# Taken as the read path sees it, the macro clock leads are set before
+# timing repair, which would otherwise spend itself on read paths that
+# only the lead can mend.
+if {$sram_clock_lead_capture} {
+  set_macro_clocks $block
+}
 if {$route_repair_design} {
   foreach port $repair_free_ports {
     unset_case_analysis [get_ports $port]
@@ -38,7 +223,7 @@ if {$route_repair_design} {
     set_case_analysis 0 [get_ports $port]
   }
 }
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
@@ -73,7 +258,7 @@ set_propagated_clock [all_clocks]
 set_mode func
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
@@ -82,85 +267,11 @@ report_worst_slack -max
 report_worst_slack -min
 
 # ----------------------------------------------------------------
-# Macro clock lead on the global routes
+# Macro clock lead against the lane mean
 # ----------------------------------------------------------------
-# The placement estimate misjudges the leads by up to 0.1 ns, so each
-# macro clock driver is sized again on the global routes when its lead
-# strays from the middle of the window.
-set scan_masters [dict values $scan_flop_map]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $scan_masters && [regexp $lane_name_pattern [$inst getName] -> lane]} {
-    lappend lane_registers($lane) $inst
-  }
+if {!$sram_clock_lead_capture} {
+  set_macro_clocks $block
 }
-
-proc clock_arrival {inst pin} {
-  set sta_pin [sta::find_pin "[$inst getName]/$pin"]
-  return [expr {1e9 * [sta::Pin_arrival $sta_pin rise max]}]
-}
-
-proc macro_lead {inst} {
-  global lane_registers sram_name_pattern
-  regexp $sram_name_pattern [$inst getName] -> lane half
-  set total 0.0
-  foreach register $lane_registers($lane) {
-    set total [expr {$total + [clock_arrival $register CLK]}]
-  }
-  return [expr {$total / [llength $lane_registers($lane)] - [clock_arrival $inst A_CLK]}]
-}
-
-proc macro_clock_driver {inst} {
-  foreach iterm [[[$inst findITerm A_CLK] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-proc report_macro_leads {block stage} {
-  global sram_master
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $sram_master} {
-      set driver [macro_clock_driver $inst]
-      puts [format "ROUTE %s lead %.3f ns at %s, driver %s (%s)" [$inst getName] [macro_lead $inst] $stage \
-        [$driver getName] [[$driver getMaster] getName]]
-    }
-  }
-}
-
-set resized_drivers 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $sram_master} {
-    continue
-  }
-  set driver [macro_clock_driver $inst]
-  if {$driver eq "" || ![string match clkbuf_sram* [$driver getName]]} {
-    puts "ROUTE FAIL: [$inst getName] has no clock driver of its own"
-    exit 1
-  }
-  set lead [macro_lead $inst]
-  if {abs($lead - $sram_clock_lead) <= $sram_clock_lead_window} {
-    continue
-  }
-  set best [list [expr {abs($lead - $sram_clock_lead)}] [[$driver getMaster] getName]]
-  foreach master $sram_clock_drivers {
-    replace_cell [$driver getName] $master
-    set distance [expr {abs([macro_lead $inst] - $sram_clock_lead)}]
-    if {$distance < [lindex $best 0]} {
-      set best [list $distance $master]
-    }
-  }
-  replace_cell [$driver getName] [lindex $best 1]
-  incr resized_drivers
-}
-if {$resized_drivers} {
-  detailed_placement
-  global_route -start_incremental
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-}
-report_macro_leads $block "global route"
 
 # ----------------------------------------------------------------
 # Antenna repair
@@ -184,6 +295,42 @@ for {set round 2} {$antenna_count != 0 && $round <= 3} {incr round} {
   global_route -start_incremental
   global_route -end_incremental
   set antenna_count [check_antennas -report_file $report_dir/global_antenna.rpt]
+}
+# A port's input buffer far from its pin leaves a long wire on a small
+# gate that diodes at that gate did not bring under the ratio. The
+# buffer on such a net is grown, which raises the gate area.
+if {$antenna_count != 0} {
+  set report [open $report_dir/global_antenna.rpt]
+  set grown 0
+  foreach line [split [read $report] "\n"] {
+    if {![regexp {^Net: (\S+)} $line -> net_name]} {
+      continue
+    }
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [llength [$net getBTerms]] == 0} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_[124]$} [$master getName]]} {
+        replace_cell [[$iterm getInst] getName] sg13g2_buf_8
+        incr grown
+      }
+    }
+  }
+  close $report
+  if {$grown} {
+    puts "ROUTE $grown input buffers on nets over the antenna ratio grown"
+    detailed_placement
+    global_route -start_incremental
+    global_route -end_incremental
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    global_connect
+    detailed_placement
+    global_route -start_incremental
+    global_route -end_incremental
+    set antenna_count [check_antennas -report_file $report_dir/global_antenna.rpt]
+  }
 }
 if {$antenna_count != 0} {
   puts "ROUTE FAIL: $antenna_count antenna violations remain on the global routes"

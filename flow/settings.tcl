@@ -19,6 +19,8 @@ set slow_libs            [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.
                                $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib]
 set fast_libs            [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                                $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
+set typ_libs             [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                               $sram_dir/lib/${sram_master}_typ_1p20V_25C.lib]
 
 # Asynchronous inputs bounded by set_max_delay in place of an input delay
 set max_delay_inputs     {rst_core_n rst_dl_n}
@@ -167,22 +169,54 @@ set cts_max_skew         0.25
 # at the middle of that window.
 set sram_clock_lead      0.4
 set sram_clock_lead_window 0.05
+# Window that the finished layout's leads must keep at the slow corner
+set sram_clock_lead_bounds {0.3 0.5}
+# The lead is taken against the lane registers' mean arrival unless it
+# is to be judged, as the read path's setup sees it, against the
+# earliest capture register with derates. The feed may sit so many
+# levels above the leaf net.
+set sram_clock_lead_capture 0
+set sram_clock_feed_levels 3
+# Setup slack that a lead taken against the capture registers must leave
+# on the read path
+set sram_read_margin       0.1
+# Rounds of driver changes on the global routes, and tree nets that no
+# macro clock driver may hang on
+set sram_clock_lead_passes 1
+set sram_clock_feed_exclude ""
 set sram_clock_drivers   {sg13g2_buf_4 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16
                           sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 # Hold into the macros needs this margin at the slow corner.
 set hold_margin          0.1
+# Options of setup repair after the tree and on the global routes
+set setup_repair_options {}
+# Spacing rule of the clock nets above the leaves, given from the tree
+# step on, as a multiple of the least spacing (empty: the tree builder's
+# own rule on its root nets alone)
+set clock_net_spacing    ""
+set clock_net_pattern    {^(clk_core|clk_dl|clknet_[0-9]+_.*)$}
 
 # ----------------------------------------------------------------
 # Late change ECO
 # ----------------------------------------------------------------
 # Transition is repaired this many percent below the ECO's limit.
 set eco_transition_margin 20
+# Setup is repaired to this margin on the ECO's own extraction, and
+# macro clock leads outside this window are trimmed (empty: neither)
+set eco_setup_margin      ""
+set eco_macro_lead_window ""
+set eco_lead_rounds       3
+
 
 # ----------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------
 set min_routing_layer    Metal2
 set max_routing_layer    Metal5
+# Spacing rule of the quiet nets above the trees' leaves, given in the
+# routing step (empty: none)
+set quiet_net_spacing    ""
+set quiet_net_pattern    {^(scan_en|rst_core_n|rst_dl_n|(scan_en|u_core_reset|u_dl_reset)_tree([2-9]|[1-9][0-9])_.*)$}
 # Metal2 carries the pin access and the macro escapes, so it keeps
 # the most room for the detailed router.
 set layer_adjustments    {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

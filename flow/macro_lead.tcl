@@ -1,0 +1,123 @@
+# ----------------------------------------------------------------
+# macro_lead.tcl  Macro clock lead as the read path's setup sees it
+# ----------------------------------------------------------------
+
+# The capture clock's early latency on the worst read path through the
+# macro's A_DOUT pins, less the macro clock's late latency, which a hold
+# check into the macro reads, plus the pessimism that the timer gives
+# back on the common part of the tree, all at the slow corner. Where the
+# timer does not give that pessimism out, it is what is left of the
+# required time after the period, the capture latency, the setup
+# uncertainty of the constraints and the library's setup time.
+set lead_corner_options {-corner slow}
+set lead_setup_uncertainty 0.26
+
+proc capture_lead {inst} {
+  global lead_corner_options lead_setup_uncertainty
+  set name [$inst getName]
+  # A path end lives only until the next search, so each is read at once.
+  set read_path [lindex [find_timing_paths -through [get_pins $name/A_DOUT*] -path_delay max {*}$lead_corner_options] 0]
+  if {$read_path eq ""} {
+    puts "LEAD FAIL: no timed read path at $name"
+    exit 1
+  }
+  set capture [$read_path target_clk_delay]
+  if {[catch {$read_path check_crpr} pessimism]} {
+    set period [get_property [get_clocks clk_core] period]
+    set pessimism [expr {[$read_path data_required_time] - 1e-9 * ($period - $lead_setup_uncertainty) - $capture \
+                         + [$read_path margin]}]
+  }
+  set input_path [lindex [find_timing_paths -to [get_pins $name/A_ADDR*] -path_delay min {*}$lead_corner_options] 0]
+  if {$input_path eq ""} {
+    puts "LEAD FAIL: no timed input path at $name"
+    exit 1
+  }
+  return [expr {1e9 * ($capture - [$input_path target_clk_delay] + $pessimism)}]
+}
+
+# Worst setup slack of the read path at the slow corner
+proc read_slack {inst} {
+  global lead_corner_options
+  set read_path [lindex [find_timing_paths -through [get_pins [$inst getName]/A_DOUT*] -path_delay max {*}$lead_corner_options] 0]
+  return [expr {[$read_path slack] * 1e9}]
+}
+
+# Choice among drivers and feeds: the lead nearest the planned one among
+# those that leave the read path its setup margin, else the best margin
+proc lead_cost {inst} {
+  global sram_clock_lead sram_read_margin
+  set slack [read_slack $inst]
+  if {$slack < $sram_read_margin} {
+    return [expr {10.0 + $sram_read_margin - $slack}]
+  }
+  return [expr {abs([capture_lead $inst] - $sram_clock_lead)}]
+}
+
+proc net_load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Tree nets a macro's driver may hang on: those above its feed, and the
+# chain below it that leads towards the macro, each step to the child
+# net whose driver lies nearest
+proc macro_feeds {inst feed} {
+  global sram_clock_feed_exclude
+  set feeds [list $feed]
+  set net $feed
+  while {1} {
+    set above ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
+        set above [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    if {$above eq "" || $above eq "NULL"} {
+      break
+    }
+    lappend feeds $above
+    set net $above
+  }
+  lassign [$inst getLocation] macro_x macro_y
+  set net $feed
+  while {1} {
+    set below ""
+    set nearest ""
+    foreach iterm [$net getITerms] {
+      set child [$iterm getInst]
+      if {![$iterm isInputSignal] || [$child findITerm X] eq "NULL" || ![string match clkbuf_* [$child getName]]
+          || [string match clkbuf_sram* [$child getName]] || [string match clkbuf_leaf* [$child getName]]} {
+        continue
+      }
+      lassign [$child getLocation] x y
+      set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set below [[$child findITerm X] getNet]
+      }
+    }
+    if {$below eq "" || $below eq "NULL"} {
+      break
+    }
+    lappend feeds $below
+    set net $below
+  }
+  if {$sram_clock_feed_exclude ne ""} {
+    set feeds [lmap net $feeds {expr {[regexp $sram_clock_feed_exclude [$net getName]] ? [continue] : $net}}]
+  }
+  return $feeds
+}
+
+proc macro_clock_driver {inst} {
+  foreach iterm [[[$inst findITerm A_CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}

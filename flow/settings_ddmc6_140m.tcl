@@ -1,0 +1,64 @@
+# ----------------------------------------------------------------
+# settings_ddmc6_140m.tcl  Layout settings of the 140 MHz speed grade
+# ----------------------------------------------------------------
+
+# The grade keeps the derivative's die, pins, macro rows and power grid,
+# so its settings start from the derivative's.
+source [file join [file dirname [file normalize [info script]]] settings_ddmc6.tcl]
+
+# ----------------------------------------------------------------
+# Floorplan: utilization
+# ----------------------------------------------------------------
+# The die is held from release 1.1. The grade keeps the 53 % target and
+# may grow to 56 % for repair, faster adders and registers.
+set target_utilization   0.53
+set utilization_window   0.03
+
+# ----------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------
+# The flight limit of 0.9 ns: long nets read up to a fifth over the
+# router's estimate on the sign-off's extraction at the slow corner.
+set repair_design_options {-slew_margin 20}
+
+# ----------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------
+# The read path closes only with the macro clocks 0.75 to 0.9 ns ahead
+# of their capture registers as the timer sees them at the slow corner.
+# The lead is aimed inside that window and measured against the
+# earliest capture register, which needs a feed near the tree's root.
+set sram_clock_lead         0.85
+set sram_clock_lead_bounds  {0.75 0.9}
+set sram_clock_lead_capture 1
+set sram_clock_feed_levels  8
+set sram_clock_lead_passes  4
+# A driver on the root net moves every register's clock with its load,
+# and with it the other macros' leads, so the feeds stay at the first
+# level and below.
+set sram_clock_feed_exclude {^(clk_core|clknet_0_clk_core)$}
+# Setup is repaired with room for what the detailed routes and the
+# sign-off's extraction take: 0.1 ns at the slow corner on this die.
+set setup_repair_options    {-setup_margin 0.15}
+# Clock nets above the leaves at twice the least spacing from the tree
+# on. The router has no supply shields, so spacing stands alone.
+set clock_net_spacing    "*2"
+
+# ----------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------
+# The scan enable tree went over the coupling noise limit on every
+# fresh layout of releases 1.0 and 1.1, so the upper nets of it and of
+# both reset trees take the rule that cured release 1.1.1 from the
+# first global route.
+set quiet_net_spacing    "*3"
+
+# ----------------------------------------------------------------
+# Closing ECO
+# ----------------------------------------------------------------
+# The last violations are repaired on the routed layout. The sign-off's
+# slow corner read the worst setup paths about 0.06 ns below the
+# router's extraction, and the macro leads drift by up to a tenth of a
+# nanosecond from the global routes to the routed wires.
+set eco_setup_margin      0.1
+set eco_macro_lead_window {0.77 0.88}
