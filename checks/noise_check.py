@@ -250,20 +250,23 @@ def cap_unit(path):
 
 
 def read_margins(path):
-    """Smallest noise margin of each receiving pin over corners and stages."""
-    margins = {}
+    """Smallest noise margin of each receiving pin at each corner, over stages."""
+    margins = defaultdict(dict)
     with open(path) as handle:
         lines = [line for line in handle.read().splitlines() if line and not line.startswith("#")]
     if not lines or lines[0].split(",")[:2] != ["cell", "pin"]:
         raise CheckError(f"{path}: not a margin table")
     columns = lines[0].split(",")
+    if not {"corner", "nml", "nmh"} <= set(columns):
+        raise CheckError(f"{path}: no corner, nml or nmh column")
     for number, line in enumerate(lines[1:], start=2):
         fields = dict(zip(columns, line.split(",")))
         if len(fields) != len(columns) or len(line.split(",")) != len(columns):
             raise CheckError(f"{path}:{number}: unparsed line")
         key = f"{fields['cell']}/{fields['pin']}"
         margin = min(float(fields["nml"]), float(fields["nmh"]))
-        margins[key] = min(margin, margins.get(key, margin))
+        corner = fields["corner"]
+        margins[key][corner] = min(margin, margins[key].get(corner, margin))
     return margins
 
 
@@ -289,6 +292,12 @@ def main():
     parser.add_argument("--limit", type=float, required=True, help="largest glitch, share of the supply")
     parser.add_argument("--tool", required=True, help="the layout tool's own estimates")
     parser.add_argument("--margins", required=True, help="noise margins of the receiving pins")
+    parser.add_argument("--margin-corners", nargs="+", default=[], metavar="CORNER",
+                        help="corners that the margin table must hold for every receiving pin")
+    parser.add_argument("--only-corners", nargs="+", default=[], metavar="CORNER",
+                        help="judge the limit by these corners of the table alone, for a released method")
+    parser.add_argument("--allowance", type=float, default=0.0,
+                        help="share of the supply kept between the least margin and the limit")
     parser.add_argument("--layout", default="", help="name of the layout in the report")
     parser.add_argument("--out", required=True)
     parser.add_argument("--over", help="file for the names of the nets over the limit")
@@ -314,10 +323,27 @@ def main():
                                                   "kohm": resistance, "pf": capacitance}
 
     tool = read_tool(args.tool)
+    # Every receiving pin at every corner of the table and of the list
     margins = read_margins(args.margins)
+    if args.only_corners:
+        for pin in list(margins):
+            margins[pin] = {corner: margin for corner, margin in margins[pin].items() if corner in args.only_corners}
+        absent = sorted(set(args.only_corners) - {corner for found in margins.values() for corner in found})
+        if absent:
+            raise CheckError(f"{args.margins}: no corner {', '.join(absent)}")
     receivers = {pin for row in rows.values() for pin in row["victim"]["receivers"].split(",") if pin}
+    margin_corners = sorted({corner for found in margins.values() for corner in found}
+                            | set(args.margin_corners))
     unknown_pins = sorted(receivers - set(margins))
-    least_margin = min(margins[pin] for pin in receivers & set(margins)) if receivers & set(margins) else 0.0
+    missing_corners = {pin: [corner for corner in margin_corners if corner not in margins[pin]]
+                       for pin in sorted(receivers & set(margins))}
+    missing_corners = {pin: found for pin, found in missing_corners.items() if found}
+    least = min(((margin, pin, corner) for pin in receivers & set(margins)
+                 for corner, margin in margins[pin].items()), default=(0.0, "-", "-"))
+    least_margin = least[0]
+    corner_least = {corner: min((margins[pin][corner], pin) for pin in receivers & set(margins) if corner in margins[pin])
+                    for corner in margin_corners if any(corner in margins[pin] for pin in receivers & set(margins))}
+    limit_fault = args.limit > least_margin - args.allowance + 1e-9
     keys = [(name, source) for name in corners for source in ("signoff", "layout")]
     for net, row in rows.items():
         if set(row["corners"]) != set(keys):
@@ -359,14 +385,21 @@ def main():
             report.write("\nThe layout tool's own estimates, where it names a net:\n")
             for net, (share, where) in sorted(tool.items()):
                 report.write(f"  {net:<34} {share:5.2f} of the supply  {where}\n")
-        report.write(f"\nLeast noise margin of the {len(receivers)} receiving pin types: {least_margin:.3f} of the supply\n")
+        report.write(f"\nLeast noise margin of the {len(receivers)} receiving pin types over {len(margin_corners)} corners: "
+                     f"{least_margin:.3f} of the supply, {least[1]} at {least[2]}\n")
+        for corner, (margin, pin) in corner_least.items():
+            report.write(f"  {corner:<16} {margin:.3f}  {pin}\n")
+        report.write(f"Limit {args.limit:.3f} with an allowance of {args.allowance:.3f} below the least margin\n")
         for net in unknown:
             report.write(f"FAULT the layout tool names {net}, which is not a measured net\n")
         for pin in unknown_pins:
             report.write(f"FAULT no noise margin for the receiving pin {pin}\n")
-        if args.limit > least_margin:
-            report.write(f"FAULT the limit {args.limit:.3f} is above the least noise margin {least_margin:.3f}\n")
-        failed = bool(over or unknown or unknown_pins or args.limit > least_margin)
+        for pin, found in missing_corners.items():
+            report.write(f"FAULT no noise margin for the receiving pin {pin} at {', '.join(found)}\n")
+        if limit_fault:
+            report.write(f"FAULT the limit {args.limit:.3f} is above the least noise margin {least_margin:.3f} "
+                         f"less the allowance {args.allowance:.3f}\n")
+        failed = bool(over or unknown or unknown_pins or missing_corners or limit_fault)
         report.write(f"\nCHECK {'FAIL' if failed else 'PASS'}: {len(over)} of {len(rows)} nets over "
                      f"{args.limit:.3f} of the supply\n")
     if args.over:

@@ -19,6 +19,12 @@ SI_TIMING_VARS_base =
 SI_TIMING_VARS_eco  = HOLD_UNCERTAINTY_NS=0.06 MAX_TRANSITION_NS=0.9
 SI_CORNER_SPEF_slow = slow_1p08V_125C
 SI_CORNER_SPEF_fast = fast_1p32V_m40C
+# Release 1.1.1 was cured and judged by the limit of its time, 0.40 of
+# the supply on the margins of the sign-off's slow and fast corners. Its
+# rebuild keeps that method; the corrected limit is measured on it apart
+# (noise-release-1.1.1).
+SI_NOISE_METHOD = NOISE_LIMIT=0.40 NOISE_ALLOWANCE=0 \
+                  NOISE_MARGIN_ARGS="--margins $(NOISE_MARGINS_CSV) --only-corners ss_1p08V_125C ff_1p32V_m40C"
 
 .PHONY: si si-gds si-before si-changes si-changes-bad si-timing si-after si-image
 
@@ -31,7 +37,7 @@ define si_rules
 # verdict is kept in its report and the list goes on to the cure.
 si-before-$(1): $$(SI_START_$(1))/final.gds
 	signoff run $$(SI_START_CONFIG_$(1)) -j $$(JOBS) --only slack --out $$(BUILD)/signoff-si-start-$(1)-$$(BLOCK)
-	-$$(MAKE) noise_check CHECK_LAYOUT=$$(SI_START_$(1)) NOISE_PARASITICS=$$(BUILD)/signoff-si-start-$(1)-$$(BLOCK)/parasitics
+	-$$(MAKE) noise_check $$(SI_NOISE_METHOD) CHECK_LAYOUT=$$(SI_START_$(1)) NOISE_PARASITICS=$$(BUILD)/signoff-si-start-$(1)-$$(BLOCK)/parasitics
 	grep '^CHECK \(PASS\|FAIL\): .* nets over' $$(SI_START_$(1))/checks/noise/noise.rpt
 
 $$(SI_START_$(1))/checks/noise/over.txt:
@@ -95,7 +101,9 @@ $$(SI_DIR_$(1))/final_noise.png: $$(SI_DIR_$(1))/reports/wiring_changes.rpt flow
 
 # Noise of the cured layout, on the parasitics of its whole sign-off
 si-after-$(1): $$(SI_DIR_$(1))/final.gds
-	$$(MAKE) noise_check noise_check_bad CHECK_LAYOUT=$$(SI_DIR_$(1)) \
+	$$(MAKE) noise_check $$(SI_NOISE_METHOD) CHECK_LAYOUT=$$(SI_DIR_$(1)) \
+	  NOISE_PARASITICS=$$(BUILD)/signoff/$$(notdir $$(basename $$(SI_CONFIG_$(1))))/parasitics
+	$$(MAKE) noise_check_bad CHECK_LAYOUT=$$(SI_DIR_$(1)) \
 	  NOISE_PARASITICS=$$(BUILD)/signoff/$$(notdir $$(basename $$(SI_CONFIG_$(1))))/parasitics
 endef
 
@@ -119,3 +127,16 @@ si-changes: $(foreach revision,$(SI_REVISIONS),si-changes-$(revision))
 si-timing:  $(foreach revision,$(SI_REVISIONS),si-timing-$(revision))
 si-after:   $(foreach revision,$(SI_REVISIONS),si-after-$(revision))
 si-image:   $(foreach revision,$(SI_REVISIONS),$(SI_DIR_$(revision))/final_noise.png)
+
+# Both cured revisions of release 1.1.1 at the corrected limit, which
+# covers every MOS corner of the kit. The release is not changed, and a
+# net over the limit is listed open in its notes, so the verdict is kept
+# and printed here and the target fails only if the check cannot run.
+.PHONY: noise-release-1.1.1
+noise-release-1.1.1:
+	@status=0; for revision in base eco; do \
+	  layout=$$([ $$revision = base ] && echo $(SI_DIR_base) || echo $(SI_DIR_eco)); \
+	  config=$$([ $$revision = base ] && echo $(SI_CONFIG_base) || echo $(SI_CONFIG_eco)); \
+	  $(MAKE) noise_check CHECK_LAYOUT=$$layout NOISE_PARASITICS=$(BUILD)/signoff/$$(basename $$config .toml)/parasitics; \
+	  grep '^CHECK \(PASS\|FAIL\): .* nets over' $$layout/checks/noise/noise.rpt || status=1; \
+	done; exit $$status
