@@ -4,7 +4,8 @@
 
 SHELL   := /bin/bash
 BUILD   ?= build
-# BLOCK=ddmc6 selects the six-channel derivative
+# BLOCK=ddmc6 selects the six-channel derivative, BLOCK=ddmc6_140m its
+# 140 MHz speed grade
 BLOCK   ?= ddmc
 CONFIG  := signoff/$(BLOCK).toml
 JOBS    ?= 8
@@ -16,6 +17,8 @@ include flow/views.mk
 include checks/scan.mk
 include checks/noise.mk
 include checks/noise_margins.mk
+include checks/noise_transient.mk
+include checks/rule_spacing.mk
 include eco/eco.mk
 include eco/noise.mk
 
@@ -48,6 +51,7 @@ early-synth: synth
 # placed design.
 ci:
 	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
+	signoff run signoff/ddmc6_140m.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci-140m
 	$(MAKE) place floorplan_check floorplan_check_bad floorplan_fit_bad
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/placed.v EQUIV_DIR=$(LAYOUT_DIR)/equiv-placed
 	signoff run $(CONFIG) -j $(JOBS) --early $(LAYOUT_DIR)/placed.def --out $(BUILD)/signoff-early
@@ -60,8 +64,12 @@ ci:
 OWN_CHECKS = floorplan_check floorplan_check_bad floorplan_fit_bad scan_shift scan_shift_bad xcheck \
              clock_report clock_report_bad hold_share hold_share_bad $(OWN_CHECKS_$(BLOCK))
 
-# The derivative's planned reset and scan enable trees
-OWN_CHECKS_ddmc6 = tree_report tree_report_bad tree_report_port_bad
+# The derivative's planned reset and scan enable trees, and for the
+# speed grade also the coupling noise of its quiet nets and the spacing
+# of every net under a routing rule
+OWN_CHECKS_ddmc6      = tree_report tree_report_bad tree_report_port_bad
+OWN_CHECKS_ddmc6_140m = tree_report tree_report_bad tree_report_port_bad noise_check noise_check_bad \
+                        rule_spacing rule_spacing_bad
 
 # $(call own_checks,LAYOUT)
 own_checks = $(MAKE) $(OWN_CHECKS) CHECK_LAYOUT=$(1) FLOORPLAN_CHECK_DEF=$(1)/final.def \
@@ -191,3 +199,37 @@ worst-paths:
 	python3 runs/worst_paths.py --self-test tests/cases/worst_paths_bad
 	python3 runs/worst_paths.py $(BUILD)/signoff/$(BLOCK) --out $(BUILD)/worst-paths/$(BLOCK)-worst-paths.txt
 	python3 runs/worst_paths.py $(BUILD)/signoff/$(BLOCK)_eco --out $(BUILD)/worst-paths/$(BLOCK)_eco-worst-paths.txt
+
+# ----------------------------------------------------------------
+# 140 MHz speed grade
+# ----------------------------------------------------------------
+# Release 1.1's layouts come first: the grade keeps the die and pins of
+# its base layout, and both must still equal run r13's. The grade is
+# then laid out from its own synthesis with its closing ECO, signed off
+# whole, and given every own check, the proof of its final netlist, its
+# worst paths and its hand-off views.
+GRADE       = BLOCK=ddmc6_140m
+GRADE_DIR   = build/ddmc6_140m-eco
+GRADE_CHECK = $(GRADE) CHECK_LAYOUT=$(GRADE_DIR) FLOORPLAN_CHECK_DEF=$(GRADE_DIR)/final.def \
+              SCAN_NETLIST=$(GRADE_DIR)/final.v SCAN_DIR=$(GRADE_DIR)/scan XCHECK_NETLIST=$(GRADE_DIR)/final.v \
+              SIM_DIR=$(GRADE_DIR)/sim NOISE_PARASITICS=$(BUILD)/signoff/ddmc6_140m/parasitics
+
+.PHONY: signoff-140m record-140m worst-paths-140m
+signoff-140m:
+	status=0; \
+	$(MAKE) si-released || status=1; \
+	$(MAKE) eco-gds $(GRADE) || status=1; \
+	{ $(call signoff_run,signoff/ddmc6_140m.toml,ddmc6_140m); } || status=1; \
+	$(MAKE) $(OWN_CHECKS) $(OWN_CHECKS_ddmc6_140m) $(GRADE_CHECK) || status=1; \
+	$(MAKE) equiv $(GRADE) EQUIV_NETLIST=$(GRADE_DIR)/final.v EQUIV_DIR=$(GRADE_DIR)/equiv || status=1; \
+	$(MAKE) worst-paths-140m || status=1; \
+	$(MAKE) views-grade views_check-grade $(GRADE) || status=1; \
+	exit $$status
+
+record-140m:
+	$(MAKE) signoff-140m SIGNOFF_FLAGS=--record
+
+worst-paths-140m:
+	mkdir -p $(BUILD)/worst-paths
+	python3 runs/worst_paths.py --self-test tests/cases/worst_paths_bad
+	python3 runs/worst_paths.py $(BUILD)/signoff/ddmc6_140m --out $(BUILD)/worst-paths/ddmc6_140m-worst-paths.txt

@@ -26,7 +26,12 @@ VIEW_LAYOUT_eco_si = build/$(BLOCK)-eco-si
 VIEW_CONFIG_eco_si = signoff/$(BLOCK)_eco_si.toml
 VIEW_REPORT_eco_si = $(BUILD)/signoff/$(BLOCK)_eco_si
 VIEW_LIMITS_eco_si = signoff/ddmc_eco.limits.toml
-VIEW_ALL_REVISIONS = base eco $(if $(filter ddmc6,$(BLOCK)),si eco_si)
+# The 140 MHz speed grade: one revision, its closing ECO's layout
+VIEW_LAYOUT_grade  = build/ddmc6_140m-eco
+VIEW_CONFIG_grade  = signoff/ddmc6_140m.toml
+VIEW_REPORT_grade  = $(BUILD)/signoff/ddmc6_140m
+VIEW_LIMITS_grade  = signoff/ddmc6_140m.limits.toml
+VIEW_ALL_REVISIONS = $(if $(filter ddmc6_140m,$(BLOCK)),grade,base eco $(if $(filter ddmc6,$(BLOCK)),si eco_si))
 
 .PHONY: views views_check views_check_bad $(foreach revision,$(VIEW_ALL_REVISIONS),views-$(revision) views_check-$(revision))
 
@@ -65,7 +70,7 @@ view_mode_vars = $(call view_parsed,$(shell python3 -c 'import sys, tomllib; \
 # $(call view_limits,LIMITS)
 view_limits = $(call view_parsed,$(shell python3 -c 'import sys, tomllib; \
   timing = tomllib.load(open(sys.argv[1], "rb"))["timing"]; \
-  clock = [c for c in timing["clock"] if c["name"] == "*"][0]; \
+  clock = [c for c in timing["clock"] if c["name"] == "*" and "uncertainty_ns" in c][0]; \
   print("VIEWS_HOLD_UNCERTAINTY=%s VIEWS_SETUP_UNCERTAINTY=%s" % tuple(clock["uncertainty_ns"]), \
         "VIEWS_MAX_TRANSITION=%s" % timing["max_slew_ns"], "ok")' $(1)),$(1))
 
@@ -86,7 +91,7 @@ VIEW_FILES_$(1) = $(3)/ddmc.gds $(3)/ddmc.lef $(3)/ddmc.v $(3)/ddmc_slow.spef $(
                   $(foreach corner,$(VIEW_CORNERS),$(3)/ddmc_$(corner).lib) \
                   $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(3)/ddmc_$(mode)_$(corner).sdc)) \
                   $(3)/signoff_report.json $(3)/signoff_summary.txt $(3)/hold_share.rpt \
-                  $(if $(filter eco,$(1)),$(3)/eco_changes.rpt) \
+                  $(if $(filter eco grade,$(1)),$(3)/eco_changes.rpt) \
                   $(if $(filter si eco_si,$(1)),$(3)/wiring_changes.rpt)
 
 views-$(1): $(3)/README.txt
@@ -203,6 +208,9 @@ views_check-si: views-si
 
 views_check-eco_si: views-eco_si
 	@$(call views_check_run,eco_si,$(VIEW_LAYOUT_eco_si)/views,$(VIEW_LAYOUT_eco_si)/final.def,$(VIEW_LAYOUT_eco_si)/views_work)
+
+views_check-grade: views-grade
+	@$(call views_check_run,grade,$(VIEW_LAYOUT_grade)/views,$(VIEW_LAYOUT_grade)/final.def,$(VIEW_LAYOUT_grade)/views_work)
 
 # Each listed fault is put into a copy of the flight views, and the
 # check must fail on it with the expected message.

@@ -153,6 +153,7 @@ if {$step eq "manifest"} {
     eco    "flight revision (late change ECO)"
     si     "base revision, metal-only noise cure"
     eco_si "flight revision, metal-only noise cure"
+    grade  "140 MHz speed grade"
   }
   if {![dict exists $revision_names $revision]} {
     views_fail "unknown revision $revision"

@@ -1,0 +1,74 @@
+# ----------------------------------------------------------------
+# ddmc6_140m.toml  Sign-off configuration of the 140 MHz speed grade
+# ----------------------------------------------------------------
+include = ["signoff/ddmc6_140m.limits.toml"]
+design  = "design6_140m.json"
+patience = 3
+
+# The closing ECO's layout is the grade's final one
+[vars]
+layout = "build/ddmc6_140m-eco"
+
+[files]
+synth = "build/ddmc6_140m/synth/ddmc.v"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# ----------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/ddmc_func.sdc"]
+vars = { CORE_PERIOD_NS = "7.142", HOLD_UNCERTAINTY_NS = "0.06", MAX_TRANSITION_NS = "0.9" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ddmc_shift.sdc"]
+vars = { CORE_PERIOD_NS = "7.142", HOLD_UNCERTAINTY_NS = "0.06", MAX_TRANSITION_NS = "0.9" }
+
+# ----------------------------------------------------------------
+# Die and pins of release 1.1
+# ----------------------------------------------------------------
+[frozen]
+start  = "build/ddmc6/final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the grade drops into the chip floorplan of the six-channel derivative, so it keeps the die, the pins and their order of release 1.1's final base layout; logic, placement and wiring are its own"
+
+# ----------------------------------------------------------------
+# Asynchronous inputs and crossings
+# ----------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_dl_n"]
+modes  = ["func"]
+reason = "port resets, asserted asynchronously and released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_stream_fifo.wr_gray", "u_stream_fifo.rd_gray", "u_stream_fifo.wr_flush",
+          "u_stream_fifo.rd_hold", "u_stream_fifo.rd_wait"]
+reason = "the FIFO's Gray pointers and the levels of its flush handshake, each through a two-stage synchronizer on the far side"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_stream_fifo.storage"]
+to     = ["u_downlink.dl_data", "u_downlink.dl_first", "u_downlink.dl_last"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written, and held until the read pointer passes them"
+
+# ----------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are put in by the layout flow after synthesis; the RTL ties the scan outputs low"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where scan chain 7 passes from clk_core to clk_dl, with its reset tied high"
