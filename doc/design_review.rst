@@ -386,3 +386,121 @@ come with them.
        sign-off's. Release 1.1's ECO is frozen, so its margin stays; a
        later ECO should repair on the sign-off's SPEF.
      - stage timing report of both revisions, run r15
+
+Review of release 1.1.1 and of the speed grade plan
+====================================================
+
+A review of release 1.1.1 found H1 to H5, and a review of the plan for the
+140 MHz speed grade (specification, section 10) found S1 to S5. Releases
+1.0, 1.1 and 1.1.1 are not changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - H1
+     - The core reset tree's top net reads 0.280 (base) and 0.287 (flight)
+       of the supply in the noise check and 0.67 in the router's own
+       estimate, above its warning onset of 0.62. Nothing says which holds,
+       and the router's figure does not fall with spacing.
+     - serious
+     - The worst nets are simulated in transient with ngspice on the
+       sign-off's and the router's RC networks, with the kit's cell netlists
+       for the holding, receiving and switching cells, at the slow, fast and
+       skewed corners. The simulated peak stays below the check's estimate
+       on every net (0.215 to 0.225 against 0.280 to 0.288 on the reset net,
+       router's extraction), and no receiving stage moves by more than 0.011
+       of the supply. The router's figure is made on an extraction without
+       coupling capacitors and stays at 0.67 on every layout, so it does not
+       measure coupling; it is not used against the limit.
+     - correlation table in the specification's coupling noise section,
+       run r17
+   * - H2
+     - The limit of 0.40 sits on the least margin of 0.406 at the slow and
+       fast corners and leaves out the skewed corners, whose margins run
+       about 0.04 lower.
+     - serious
+     - The margin table covers every MOS corner of the kit's models at
+       1.08 and 1.32 V and at -40 and 125 C. The least margin is 0.362 (sf,
+       1.32 V, 125 C), and the limit is 0.33 with an allowance of 0.03 for
+       rail drop and what is not measured. Release 1.1.1 measured again at
+       0.33: 3 nets over on the base revision (worst 0.367) and 7 on the
+       flight revision (worst 0.396), listed open in its release notes.
+     - margin table and noise check of release 1.1.1 (run r17) and of the
+       speed grade (run r18)
+   * - H3
+     - The upper clock nets read 0.33 to 0.37 of the supply (r15), and a
+       late reroute of three of them failed hold by 46 and 134 ps.
+     - serious
+     - In the speed grade the clock nets above the leaves take twice the
+       least spacing from the clock tree step on, before timing and hold
+       repair. The router has no command for supply shields, so none are
+       drawn.
+     - noise check, tree and clock reports of run r18
+   * - H4
+     - Nothing checks that a net under a rule keeps its rule's spacing; the
+       sign-off's routing check holds it to the LEF spacing only.
+     - minor
+     - The routing rule check measures every net under a rule against its
+       rule's spacing outside the taper at pins and fails on six bad copies
+       of the layout. Release 1.1.1's cured nets keep their rule (least
+       margin 0.000 um base, 0.005 um flight, against supply vias).
+     - routing rule check of run r18
+   * - H5
+     - Release 1.1.1's clean run ended with exit 2 at the views manifest, so
+       no commit has given one run of ``make record-si`` from an empty build
+       to exit 0.
+     - minor
+     - The manifest was fixed in release 1.1.1. The run of ``make
+       signoff-si`` from an empty build on a later commit is listed in the
+       release notes with its outcome.
+     - release notes of release 1.1.1
+   * - S1
+     - At 7.142 ns the read path is -0.16 ns before any lead, and wire and
+       setup take about 0.32 ns more. Release 1.1's nominal leads of 0.34 to
+       0.44 ns showed as 0.15 to 0.25 ns in the timer.
+     - serious
+     - The lead is planned at 0.75 to 0.9 ns as the timer sees it, against
+       the capture registers, and judged with the read path's setup slack.
+       The first clock tree reached 0.78 to 1.04 ns on every macro, and the
+       global routes and the closing ECO bring every lead into the window.
+     - clock report at every corner and the worst paths of run r18
+   * - S2
+     - The routing rule protected the clock nets and left out the
+       ``scan_en`` tree, which went over the limit on every fresh layout.
+     - serious
+     - The upper nets of the ``scan_en`` tree and of both reset trees, with
+       their port nets, take three times the least spacing from the first
+       global route; the upper clock nets take twice the least spacing.
+     - noise check of run r18
+   * - S3
+     - A locked die area admits an outline that does not fit the chip's
+       slot (3,300.00 x 1,639.00 um has the same area).
+     - serious
+     - The locked limits hold the die's width and height as goals, and the
+       grade's sign-off freezes pins, pin order and outline against release
+       1.1's final base layout.
+     - goals and frozen checks of run r18
+   * - S4
+     - No utilization ceiling for the grade, while release 1.1's flight
+       layout is at 53.7% and the floorplan check allows 53 +/- 2%.
+     - minor
+     - The grade is planned to at most 56%. Its floorplan check's window is
+       53 +/- 3%, and the cell count and area by unit are given from the
+       first synthesis at 7.142 ns on.
+     - cell area by unit and utilization, run r18
+   * - S5
+     - The tracker fix spent the spare window cycle on a path that is not on
+       the window path: the advance loads at the end of an integration from
+       a window written long before.
+     - minor
+     - Synthesized first at 7.142 ns; the advance then adds in two halves
+       over two cycles after the commit point under ``DDMC_SPEED_GRADE``,
+       off the window path, and the window latency stays at 10 cycles.
+     - worst paths of the first placement and the workload run's latency
+       figure, run r18

@@ -498,30 +498,258 @@ second is the router's extraction, which keeps couplings to wires several
 tracks away and across layers (188 fF of 489 fF on the same net), scaled to
 the corner by the sign-off's own factors (1.12 slow, 0.88 fast).
 
-The limit is 0.40 of the supply. It is the least static noise margin of the
-receiving pins at the block's corners, 0.406 of the supply, set by the reset
-pin of ``sg13g2_sdfrbpq`` held high at the fast corner. The margins come from
-DC sweeps of the kit's cell netlists at the slow (1.08 V, 125 C) and fast
-(1.32 V, -40 C) corners. Each sweep takes the unity-gain points of the first
-stage that the pin drives, over every state of the stage's other inputs, and
-the table and its generator are kept with the check. The router prints no
-threshold for its own warning. Its estimate on the core reset top net, with
-that net's load raised step by step, first appeared at 0.62 of the supply, so
-the limit lies below the router's warning. The check fails if a receiving pin
-has no margin in the table, or if the limit is above the least margin.
+The limit is 0.33 of the supply. It lies 0.03 below the least static noise
+margin of the receiving pins over every MOS corner of the kit's models at the
+block's supply and temperature ranges. The margins come from DC sweeps of the
+kit's cell netlists in each of the five MOS corner sections (``mos_tt``,
+``mos_ss``, ``mos_ff``, ``mos_sf`` and ``mos_fs``) at 1.08 and 1.32 V and at
+-40 and 125 C, twenty corners in all. Each sweep takes the unity-gain points
+of the first stage that the pin drives, over every state of the stage's other
+inputs, and the table and its generator are kept with the check. The least
+margin of each corner is given below.
+
+==========  =============  ============  =============  ============
+Models      1.08 V, -40 C  1.08 V, 125 C  1.32 V, -40 C  1.32 V, 125 C
+==========  =============  ============  =============  ============
+tt          0.432          0.401         0.420          0.392
+ss          0.452          0.418         0.435          0.409
+ff          0.416          0.377         0.406          0.366
+sf          0.403          0.365         0.397          0.362
+fs          0.414          0.380         0.402          0.368
+==========  =============  ============  =============  ============
+
+The least margin is 0.362 of the supply, set by the reset pin of
+``sg13g2_sdfrbpq`` held high in the sf corner at 1.32 V and 125 C. The hot
+corners are the worst in every row. Of the allowance of 0.03, 0.02 is the
+static drop of 2% allowed on each rail, which can put the holding driver's
+rail that far from the receiver's, and 0.01 is kept for mismatch in the
+receiving stage, dynamic supply noise and the sweep's step of 1 mV, none of
+which is measured. The check fails if a receiving pin has no margin at some
+corner of the table, or if the limit is above the least margin less the
+allowance. The router prints no threshold for its own warning, and its
+figure is not used against the limit.
+
+Releases 1.0, 1.1 and 1.1.1 were judged by an earlier limit of 0.40, the least
+margin at the sign-off's slow and fast corners alone (0.406). The rebuild of
+release 1.1.1 keeps that method, and ``make noise-release-1.1.1`` measures
+both of its revisions at the corrected limit.
 
 The estimate leaves out timing windows and logic correlation, so neighbours
 that never switch together are still added, and the static margin ignores
 the glitch's width, which a fast pulse needs more of to flip a stage. Both
-make it pessimistic. It also leaves out the skewed MOS corners, whose margins
-run about 0.04 below the slow and fast ones, supply noise and mismatch.
+make it pessimistic, and the transient runs below bear that out. The glitch
+itself is estimated at the sign-off's slow and fast corners only, while the
+limit comes from the hot sf corner.
 
 Nets over the limit are rerouted on the routed final database with a rule of
 three times the least spacing on Metal1 to Metal5, which keeps the next track
 free on both sides. No cell is added, removed, resized or moved. The router
 also moves some neighbours of a rerouted net, and the stage lists them. At
-the limit of 0.40 no clock net is over, so no clock net is a target. A trial
+release 1.1.1's limit of 0.40 no clock net was over, so no clock net was a
+target. A trial
 at 0.30 showed why that matters: wider spacing moved three upper clock nets
 onto Metal2 and Metal3, slowed one downlink clock branch by 130 ps at the fast
 corner, and hold at the downlink's scan inputs failed by 46 ps, which a
 metal-only revision cannot mend.
+
+The static estimate is checked against transient simulation of the worst
+nets (run r17, on the layouts of run r15): the core reset tree's top net, the two ``scan_en``
+nets that were over the limit before the cure, and the worst upper net of
+each clock. Each deck holds the victim's extracted RC network and the network
+of every switching neighbour, the kit's cell netlists of the holding driver,
+of the receiving cells and of the neighbours' drivers, which switch together
+with their outputs aligned at half the supply. The inputs are ramps of 50 ps.
+The smallest neighbours, a quarter of the switching coupling together, are
+ideal ramps of the same edge on their coupling capacitors. Every net is run
+at the slow, fast and four skewed corners (``mos_sf`` and ``mos_fs`` at both
+supplies), on the sign-off's SPEF and on the router's extraction. The reset
+net is held both high and low, the ``scan_en`` and clock nets low.
+
+The table gives the largest peak over the corners and receiving pins, as a
+share of the supply, with its width at half the peak, beside the check's
+estimate of the same extraction and the router's own figure. No receiving
+stage moved by more than 0.011 of the supply, against a threshold of 0.10.
+
+=================================  ============  =========  =========  =====  ==========  ======
+Net                                Layout        RC source  Simulated  Width  Static      Router
+                                                            peak       (ps)   estimate    figure
+=================================  ============  =========  =========  =====  ==========  ======
+``u_core_reset_tree5_net12140``    1.1 base      sign-off   0.017      292    0.018       0.67
+``u_core_reset_tree5_net12140``    1.1 base      router     0.215      185    0.280       0.67
+``u_core_reset_tree5_net12140``    1.1 flight    sign-off   0.018      294    0.020       0.67
+``u_core_reset_tree5_net12140``    1.1 flight    router     0.225      181    0.287       0.67
+``u_core_reset_tree5_net12140``    1.1.1 base    sign-off   0.017      292    0.018       0.67
+``u_core_reset_tree5_net12140``    1.1.1 base    router     0.216      185    0.283       0.67
+``u_core_reset_tree5_net12140``    1.1.1 flight  sign-off   0.018      294    0.020       0.67
+``u_core_reset_tree5_net12140``    1.1.1 flight  router     0.225      181    0.288       0.67
+``scan_en_tree2_net13544``         1.1 base      sign-off   0.259      299    0.272       -
+``scan_en_tree2_net13544``         1.1 base      router     0.349      238    0.456       -
+``scan_en_tree2_net13544``         1.1 flight    sign-off   0.269      319    0.289       -
+``scan_en_tree2_net13544``         1.1 flight    router     0.360      241    0.476       -
+``scan_en_tree2_net13544``         1.1.1 base    sign-off   0.000      -      0.000       -
+``scan_en_tree2_net13544``         1.1.1 base    router     0.215      195    0.321       -
+``scan_en_tree2_net13544``         1.1.1 flight  sign-off   0.000      -      0.000       -
+``scan_en_tree2_net13544``         1.1.1 flight  router     0.251      182    0.348       -
+``scan_en_tree5_net13610``         1.1 base      sign-off   0.231      305    0.243       -
+``scan_en_tree5_net13610``         1.1 base      router     0.243      233    0.403       -
+``scan_en_tree5_net13610``         1.1.1 base    sign-off   0.000      -      0.000       -
+``scan_en_tree5_net13610``         1.1.1 base    router     0.168      190    0.237       -
+``clknet_8_149__f_clk_core``       1.1 base      sign-off   0.054      162    0.069       -
+``clknet_8_149__f_clk_core``       1.1 base      router     0.233      301    0.349       -
+``clknet_8_149__f_clk_core``       1.1 flight    sign-off   0.085      183    0.109       -
+``clknet_8_149__f_clk_core``       1.1 flight    router     0.241      315    0.373       -
+``clknet_8_149__f_clk_core``       1.1.1 base    sign-off   0.054      162    0.069       -
+``clknet_8_149__f_clk_core``       1.1.1 base    router     0.233      301    0.349       -
+``clknet_8_149__f_clk_core``       1.1.1 flight  sign-off   0.085      183    0.109       -
+``clknet_8_149__f_clk_core``       1.1.1 flight  router     0.241      315    0.373       -
+``clknet_1_0_0_clk_dl``            1.1 base      sign-off   0.000      -      0.000       -
+``clknet_1_0_0_clk_dl``            1.1 base      router     0.185      149    0.329       -
+``clknet_1_0_0_clk_dl``            1.1.1 base    sign-off   0.000      -      0.000       -
+``clknet_1_0_0_clk_dl``            1.1.1 base    router     0.185      149    0.329       -
+``clknet_2_1_0_clk_dl``            1.1 flight    sign-off   0.040      148    0.089       -
+``clknet_2_1_0_clk_dl``            1.1 flight    router     0.172      103    0.346       -
+``clknet_2_1_0_clk_dl``            1.1.1 flight  sign-off   0.040      148    0.089       -
+``clknet_2_1_0_clk_dl``            1.1.1 flight  router     0.172      103    0.345       -
+=================================  ============  =========  =========  =====  ==========  ======
+
+The simulated peak stays below the check's estimate on every net and both
+extractions, by 0.01 to 0.02 of the supply on the sign-off's couplings and by
+a quarter to a half on the router's, whose many small couplings the estimate
+adds as if they were aligned at full strength. The width is 100 to 320 ps,
+and a glitch is shown without a width where its peak is below 0.002 of the
+supply. The ``scan_en`` nets read 0.35 and 0.36 in simulation before the cure, over
+the corrected limit, and 0.22 to 0.25 after it.
+
+The router's figure does not measure the neighbours' coupling. It is made on
+an extraction that holds no coupling capacitors, it read 0.76 on the
+placement's wire estimates, where no neighbour exists, and 0.71 on the
+global routes, and it stays at 0.67 on every layout while the net's coupling
+in the router's extraction moves from 188 fF to 190 fF. Which property of
+the net's own wire and load it takes could not be decided from one named net.
+It is not used against the limit.
+
+10 Speed grade at 140 MHz
+=========================
+
+The speed grade ``ddmc6_140m`` is the six-channel derivative with its core
+clock at 140 MHz (7.142 ns) at the slow corner, built from the RTL to the
+flight targets: hold uncertainty 0.06 ns and maximum transition 0.9 ns on all
+core nets, SRAM inputs included. It is one revision, laid out afresh with a
+closing ECO of its own on the routed database, and it drops into the chip
+floorplan of release 1.1.
+
+10.1 Clocks and modes
+---------------------
+
+The modes stay functional and scan shift. The constraints are those of the
+derivative, with the core period, the hold uncertainty and the maximum
+transition given as mode variables. The table gives the grade's clocks and
+bounds.
+
+=====================================  ===========================
+Item                                   Value
+=====================================  ===========================
+``clk_core`` (functional)              7.142 ns
+``clk_dl`` (functional)                20 ns, asynchronous
+Scan shift, both clocks                40 ns, 8 chains
+Setup and hold uncertainty             0.26 ns and 0.06 ns
+Maximum transition                     0.9 ns
+Resets and clock crossings             bounded by 7.142 ns
+Window bound                           11 core cycles (78.6 ns)
+=====================================  ===========================
+
+The port budgets stay the neighbours' own delays in nanoseconds: 3.5 ns on
+``cor_*`` and the test inputs, 4.3 ns on ``win_*`` and the test outputs,
+9 ns on ``dl_*`` and 16 ns in shift.
+
+10.2 Budgets
+------------
+
+The budgets below are at the slow corner with the 5% derate and the setup
+uncertainty, against the grade's period.
+
+=================================================  ================================
+Path                                               Budget at 7.142 ns
+=================================================  ================================
+SRAM clock to ``A_DOUT`` (derated 7.04 ns) to      -0.48 ns with no lead, taken up
+capture register, with about 0.32 ns of wire and   by the SRAM clock lead
+setup
+Lane register to SRAM input (enables' setup        7.142 - 0.9 - 0.26 - 0.97 =
+up to 0.97 ns, address and data setup negative)    4.9 ns at the largest lead
+West pin to input register                         3.38 ns
+Output register to east pin                        2.58 ns
+Tracker advance                                    two cycles, off the window path
+=================================================  ================================
+
+The first synthesis at 7.142 ns, from the RTL of release 1.1, gave 39,434
+logic cells and 2,565,054 um2 of cells and macros. At its first placement
+the read paths missed by up to 0.72 ns with ideal clocks, which the SRAM clock
+lead answers, and the register paths by up to 0.31 ns: the packer's word
+select, the tracker's advance, the accumulator's saturating sum and the
+peak compare (run r18). The tracker's advance loads at the end of an
+integration from a window that was written at least 40 x 512 cycles before,
+and the window sum reads it five cycles after the commit point. Under the
+define ``DDMC_SPEED_GRADE``, set beside ``DDMC_NUM_CHANNELS`` in the grade's
+design description, the advance adds its lower 12 bits at the commit point
+and its upper 12 bits with their carry one cycle later. The window path keeps
+its 10 cycles, and releases 1.0 and 1.1 keep their logic. The other paths
+are closed by placement and repair: setup is repaired with 0.15 ns of room
+after the clock tree and on the global routes, since the detailed routes and
+the sign-off's extraction take about 0.1 ns at the slow corner on this die.
+
+10.3 SRAM clock lead
+--------------------
+
+The read path closes only with each macro's clock pins ahead of the
+registers that capture its read data. The lead is planned at 0.75 to 0.9 ns
+at the slow corner as the timer sees it: the early latency of the capture
+clock on the worst read path, less the late latency of the macro clock,
+plus the pessimism that the timer gives back on the common part of the
+tree. It is judged with the setup slack of the ``A_DOUT`` paths, which must
+keep 0.1 ns. A lead above the window takes room from the paths into the
+macros, and one below it from the read paths.
+
+Each macro's two clock pins have a driver of their own below the pins, as in
+release 1.1. The clock tree step chooses its feed among the tree nets above
+the lane's leaf net and its cell among buffers and delay cells, aiming at
+0.85 ns. The root net is left out as a feed, because a driver there moves
+every register's clock with its load and the other macros' leads with it.
+On the global routes, before timing repair, drivers and feeds are chosen
+again for each lead outside 0.80 to 0.90 ns, in up to four passes, since a
+new load on an upper tree net moves the leads of the other macros on it. The
+closing ECO trims the leads once more on the routed wires, where a long
+feed wire is up to 0.2 ns faster than its global route's estimate. The
+clock report gives every lead and its read slack at the slow, typical and
+fast corners, and holds the window at the slow corner.
+
+10.4 Routing rules of the quiet nets
+------------------------------------
+
+The quiet nets get their rules from the flow, not from a late reroute. The
+clock nets above the leaves take twice the least spacing from the clock tree
+step on. The upper nets of the ``scan_en`` tree and of both reset trees,
+with their port nets, take three times the least spacing, the rule that
+cured release 1.1.1, from the first global route on, since the ``scan_en``
+tree went over the noise limit on every fresh layout of releases 1.0 and
+1.1. The router has no command for supply shields, so spacing stands alone.
+The routing rule check measures every net under a rule against its rule's
+spacing outside the taper at pins.
+
+10.5 Floorplan and utilization
+------------------------------
+
+The die (3,289.44 x 1,644.30 um), the pins, their order and the outline are
+those of release 1.1's final base layout, and the grade's sign-off holds them
+against that layout. The macro places and the power grid are those of
+release 1.1 too: no path or congestion map of the grade gave a reason to
+move them. The grade keeps the 53% target and may grow to 56% for repair,
+faster adders and registers, so the floorplan check's window for this level
+is 53 +/- 3%. The first synthesis at 7.142 ns planned 52.9% with the
+expected growth, and the grade's netlist 53.7%.
+
+10.6 Power
+----------
+
+Power on the workload is expected to rise with the clock to about 105 mW,
+and the static drop stays far inside 2%. The sign-off measures both on the
+workload's activity.
