@@ -19,7 +19,7 @@ DESIGN_JSON_ddmc6      = design6.json
 DESIGN_JSON_ddmc6_140m = design6_140m.json
 DESIGN_JSON           ?= $(DESIGN_JSON_$(BLOCK))
 
-design_field = $(shell python3 -c 'import json; v = json.load(open("$(DESIGN_JSON)"))$(1); print(v if isinstance(v, str) else " ".join(v))' 2>/dev/null)
+design_field = $(shell python3 -c 'import json; v = json.load(open("$(DESIGN_JSON)"))$(1); print(" ".join(v) if isinstance(v, list) else v)' 2>/dev/null)
 
 RTL_FILES   ?= $(or $(call design_field,["files"]),$(sort $(wildcard rtl/*.sv)))
 BENCH_FILES ?= $(call design_field,["bench"]["files"])
