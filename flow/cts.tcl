@@ -29,7 +29,7 @@ set_propagated_clock [all_clocks]
 # Clock nets above the leaves keep their neighbours further away from
 # here on, against coupling noise on the tree.
 if {$clock_net_spacing ne ""} {
-  create_ndr -name clock_space -spacing $clock_net_spacing
+  create_ndr -name clock_space -spacing $clock_net_spacing {*}[expr {$clock_net_width eq "" ? {} : [list -width $clock_net_width]}]
   set ruled 0
   foreach net [[ord::get_db_block] getNets] {
     if {[regexp $clock_net_pattern [$net getName]]} {
@@ -37,7 +37,7 @@ if {$clock_net_spacing ne ""} {
       incr ruled
     }
   }
-  puts "CTS $ruled clock nets above the leaves get spacing $clock_net_spacing"
+  puts "CTS $ruled clock nets above the leaves get spacing $clock_net_spacing width [expr {$clock_net_width eq "" ? "*1" : $clock_net_width}]"
 }
 
 # Port budgets count from the built tree, so the constraints are read again

@@ -203,6 +203,41 @@ if {$quiet_net_spacing ne ""} {
     }
   }
   puts "ROUTE $ruled quiet nets get spacing $quiet_net_spacing"
+  if {$quiet_leaf_span > 0} {
+    set dbu [$block getDbUnitsPerMicron]
+    set ruled 0
+    foreach net [$block getNets] {
+      if {![regexp $quiet_leaf_pattern [$net getName]]} {
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set xs [lsort -integer $xs]
+      set ys [lsort -integer $ys]
+      set span [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+      if {$span > $quiet_leaf_span} {
+        assign_ndr -ndr quiet_space -net [$net getName]
+        incr ruled
+      }
+    }
+    puts "ROUTE $ruled leaf nets wider than $quiet_leaf_span um get spacing $quiet_net_spacing"
+  }
+}
+if {$quiet_top_rule ne ""} {
+  create_ndr -name quiet_wide {*}$quiet_top_rule
+  set ruled 0
+  foreach net [$block getNets] {
+    if {[regexp $quiet_top_pattern [$net getName]]} {
+      assign_ndr -ndr quiet_wide -net [$net getName]
+      incr ruled
+    }
+  }
+  puts "ROUTE $ruled quiet nets near the tree roots get $quiet_top_rule"
 }
 
 global_route -congestion_report_file $report_dir/congestion.rpt

@@ -194,6 +194,7 @@ set setup_repair_options {}
 # step on, as a multiple of the least spacing (empty: the tree builder's
 # own rule on its root nets alone)
 set clock_net_spacing    ""
+set clock_net_width      ""
 set clock_net_pattern    {^(clk_core|clk_dl|clknet_[0-9]+_.*)$}
 
 # ----------------------------------------------------------------
@@ -217,6 +218,14 @@ set max_routing_layer    Metal5
 # routing step (empty: none)
 set quiet_net_spacing    ""
 set quiet_net_pattern    {^(scan_en|rst_core_n|rst_dl_n|(scan_en|u_core_reset|u_dl_reset)_tree([2-9]|[1-9][0-9])_.*)$}
+# Width and spacing rule of the longest quiet nets near the tree roots,
+# whose holding resistance is mostly wire (empty: none)
+set quiet_top_rule       ""
+set quiet_top_pattern    {^(u_core_reset|u_dl_reset|scan_en)_tree([4-9]|[1-9][0-9])_.*$}
+# Leaf nets of those trees wider than this (width plus height, um) take
+# the quiet spacing too (0: none)
+set quiet_leaf_span      0
+set quiet_leaf_pattern   {^(u_core_reset|u_dl_reset|scan_en)_tree1_.*$}
 # Metal2 carries the pin access and the macro escapes, so it keeps
 # the most room for the detailed router.
 set layer_adjustments    {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

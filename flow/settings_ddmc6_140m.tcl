@@ -40,9 +40,12 @@ set sram_clock_feed_exclude {^(clk_core|clknet_0_clk_core)$}
 # Setup is repaired with room for what the detailed routes and the
 # sign-off's extraction take: 0.1 ns at the slow corner on this die.
 set setup_repair_options    {-setup_margin 0.15}
-# Clock nets above the leaves at twice the least spacing from the tree
-# on. The router has no supply shields, so spacing stands alone.
-set clock_net_spacing    "*2"
+# Clock nets above the leaves at three times the least spacing from the
+# tree on. Twice the spacing left a feed of two macro clock drivers, which
+# runs 1.4 mm, at 0.331 of the supply, and twice the width as well made
+# the tree so much faster that a western macro's lead fell to 0.53 ns.
+# The router has no supply shields, so spacing stands alone.
+set clock_net_spacing    "*3"
 
 # ----------------------------------------------------------------
 # Routing
@@ -52,6 +55,14 @@ set clock_net_spacing    "*2"
 # both reset trees take the rule that cured release 1.1.1 from the
 # first global route.
 set quiet_net_spacing    "*3"
+# The core reset tree's top net still read 0.381 of the supply on the
+# router's extraction at three times the spacing: its couplings across
+# layers stay, and 0.9 kohm of holding resistance, mostly wire, turns
+# them into a glitch. The nets near the roots are drawn twice as wide.
+set quiet_top_rule       {-width *2 -spacing *3}
+# A leaf that repair has stretched past its planned span (a reset leaf
+# reached 460 um) takes the spacing too.
+set quiet_leaf_span      250.0
 
 # ----------------------------------------------------------------
 # Closing ECO
