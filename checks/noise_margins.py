@@ -30,7 +30,7 @@ sg13g2_sdfrbpq_1/RESET_B sg13g2_sdfrbpq_1/SCE sg13g2_sdfrbpq_1/CLK
 sg13g2_sdfrbpq_2/RESET_B sg13g2_sdfrbpq_2/SCE sg13g2_sdfrbpq_2/CLK
 sg13g2_slgcp_1/CLK sg13g2_slgcp_1/SCE
 sg13g2_inv_1/A sg13g2_inv_2/A sg13g2_inv_4/A sg13g2_mux2_2/A1 sg13g2_nand2_1/A
-sg13g2_nand2_2/B sg13g2_nand2b_2/B
+sg13g2_nand2_2/A sg13g2_nand2_2/B sg13g2_nand2b_2/B
 """.split()
 
 # Supply and temperature ranges of the block, taken with every plain

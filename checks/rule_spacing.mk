@@ -7,8 +7,10 @@ RULE_SPACING_WORK   = $(CHECK_LOGS)/rule_spacing
 RULE_SPACING_BAD    = $(RULE_SPACING_WORK)/bad
 RULE_SPACING_LEF   ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 RULE_SPACING        = python3 checks/rule_spacing.py --lef $(RULE_SPACING_LEF)
-# Rule of the net that the moved neighbour of the first bad case goes to
-RULE_SPACING_MOVE  ?= noise_space
+# Rule of the net that the moved neighbour of the first bad case goes to:
+# the noise cure's rule, or the quiet nets' rule of the speed grade
+RULE_SPACING_MOVE_ddmc6_140m = quiet_space
+RULE_SPACING_MOVE  ?= $(or $(RULE_SPACING_MOVE_$(BLOCK)),noise_space)
 
 .PHONY: rule_spacing rule_spacing_bad
 

@@ -565,11 +565,14 @@ def measure(layout, reach_extra):
     is_rule_net[rule_nets] = True
     results = {}
     own_counts = {index: 0 for index in rule_nets}
+    taper_counts = {index: 0 for index in rule_nets}
     arrays = {}
     for layer, flat in layout.shapes.items():
         arrays[layer] = numpy.array(flat, dtype=numpy.int64).reshape(-1, FIELDS).astype(numpy.float64)
     for layer, shapes in arrays.items():
         nets = shapes[:, NET].astype(numpy.int64)
+        for net in nets[is_rule_net[nets] & (shapes[:, TAPER] != 0)]:
+            taper_counts[int(net)] += 1
         own_mask = is_rule_net[nets] & (shapes[:, TAPER] == 0)
         if not own_mask.any():
             continue
@@ -610,7 +613,7 @@ def measure(layout, reach_extra):
                     if distance[row, column] < best[0]:
                         best = (float(distance[row, column]), own_index[start + row], candidates[column])
             results[(net, layer)] = {"distance": best[0], "own": best[1], "near": best[2], "reach": reach}
-    return results, own_counts, arrays
+    return results, (own_counts, taper_counts), arrays
 
 
 def gap_location(own, near):
@@ -713,15 +716,24 @@ def report(layout, results, own_counts, args, times):
             faults.append(f"FAULT rule: net {layout.net_names[index]} names rule {rule} at line {line}, "
                           f"which NONDEFAULTRULES does not define")
     measured = [index for index in rule_nets if layout.rules is not None and layout.net_rule[index][0] in layout.rules]
+    own_counts, taper_counts = own_counts
+    # A net short enough to lie wholly in the taper at its pins has nothing
+    # to measure; it is listed. A net with no wire at all is a fault.
+    taper_only = []
     for index in measured:
-        if own_counts.get(index, 0) == 0:
+        if own_counts.get(index, 0) == 0 and taper_counts.get(index, 0) == 0:
             faults.append(f"FAULT wire: net {layout.net_names[index]} (rule {layout.net_rule[index][0]}) "
                           f"has no wire outside the taper")
+        elif own_counts.get(index, 0) == 0:
+            taper_only.append(index)
     if not rule_nets and not args.none_expected:
         faults.append("FAULT rule: no net names a non-default rule")
 
     lines.append(f"RULE_SPACING {layout.path}: {len(measured)} nets under rules "
                  f"{', '.join(sorted(layout.rules or {}))}, Euclidean edge distance between rectangles")
+    for index in taper_only:
+        lines.append(f"Net {layout.net_names[index]} (rule {layout.net_rule[index][0]}) lies wholly in the taper "
+                     f"at its pins, {taper_counts[index]} shapes, not measured")
     lines.append(f"{'Net':<40} {'Rule':<14} {'Layer':<10} {'Least um':>9} {'Required':>9} {'Margin':>8}  "
                  f"{'Result':<6} Nearest")
     by_rule_layer = {}
