@@ -455,6 +455,7 @@ if {$eco_macro_lead_window ne ""} {
         $extracted [$feed getName] $master $predicted]
       lappend touched_nets $feed [[$driver findITerm X] getNet]
     }
+    lappend touched_nets {*}[remove_dangling_buffers $block]
     legalize_changed
     global_route -start_incremental
     foreach net [lsort -unique $touched_nets] {

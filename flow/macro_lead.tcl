@@ -121,3 +121,43 @@ proc macro_clock_driver {inst} {
   }
   return ""
 }
+
+# A new feed can leave a repeater of the old one driving nothing; such
+# buffers go, each in turn, and the nets that lost them are returned.
+proc remove_dangling_buffers {block} {
+  set touched {}
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      set output [$inst findITerm X]
+      set input  [$inst findITerm A]
+      if {$output eq "NULL" || $input eq "NULL" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set net [$output getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      # Clock pins are inputs too, whatever their signal type
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT"} {
+          incr loads
+        }
+      }
+      if {$loads > 0} {
+        continue
+      }
+      set source [$input getNet]
+      puts "LEAD [$inst getName] drives nothing and is removed"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      if {$source ne "NULL"} {
+        lappend touched $source
+      }
+      incr removed
+    }
+  }
+  return $touched
+}

@@ -248,6 +248,11 @@ estimate_parasitics -global_routing
 # only the lead can mend.
 if {$sram_clock_lead_capture} {
   set_macro_clocks $block
+  if {[llength [remove_dangling_buffers $block]]} {
+    global_route -start_incremental
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  }
 }
 if {$route_repair_design} {
   foreach port $repair_free_ports {
