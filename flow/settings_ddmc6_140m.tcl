@@ -58,8 +58,10 @@ set quiet_net_spacing    "*3"
 # The core reset tree's top net still read 0.381 of the supply on the
 # router's extraction at three times the spacing: its couplings across
 # layers stay, and 0.9 kohm of holding resistance, mostly wire, turns
-# them into a glitch. The nets near the roots are drawn twice as wide.
-set quiet_top_rule       {-width *2 -spacing *3}
+# them into a glitch. Twice the width left 0.656 kohm and 0.326 to 0.339
+# from one layout to the next, so the nets near the roots are drawn
+# three times as wide.
+set quiet_top_rule       {-width *3 -spacing *3}
 # A leaf that repair has stretched past its planned span (a reset leaf
 # reached 460 um) takes the spacing too.
 set quiet_leaf_span      250.0
