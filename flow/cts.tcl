@@ -26,20 +26,6 @@ clock_tree_synthesis -buf_list $cts_buffer_list -root_buf $cts_root_buffer \
   -max_skew $cts_max_skew
 set_propagated_clock [all_clocks]
 
-# Clock nets above the leaves keep their neighbours further away from
-# here on, against coupling noise on the tree.
-if {$clock_net_spacing ne ""} {
-  create_ndr -name clock_space -spacing $clock_net_spacing {*}[expr {$clock_net_width eq "" ? {} : [list -width $clock_net_width]}]
-  set ruled 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[regexp $clock_net_pattern [$net getName]]} {
-      assign_ndr -ndr clock_space -net [$net getName]
-      incr ruled
-    }
-  }
-  puts "CTS $ruled clock nets above the leaves get spacing $clock_net_spacing width [expr {$clock_net_width eq "" ? "*1" : $clock_net_width}]"
-}
-
 # Port budgets count from the built tree, so the constraints are read again
 set ::clock_tree_built 1
 source $flow_dir/read_constraints.tcl
@@ -178,6 +164,49 @@ foreach inst [$block getInsts] {
     puts [format "CTS %s leads its lane registers by %.3f ns behind %s (%s) on %s" \
       $name $lead $driver_name $master [$feed getName]]
   }
+}
+
+# Clock nets above the leaves keep their neighbours further away from
+# here on, against coupling noise on the tree, the macro clock feeds
+# with their new loads among them.
+if {$clock_net_spacing ne ""} {
+  create_ndr -name clock_space -spacing $clock_net_spacing {*}[expr {$clock_net_width eq "" ? {} : [list -width $clock_net_width]}]
+  if {$clock_long_rule ne ""} {
+    create_ndr -name clock_wide {*}$clock_long_rule
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set ruled 0
+  set wide 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![regexp $clock_net_pattern [$net getName]]} {
+      continue
+    }
+    set rule clock_space
+    if {$clock_long_rule ne ""} {
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+      }
+      set xs [lsort -integer $xs]
+      set ys [lsort -integer $ys]
+      if {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu) > $clock_long_span} {
+        set rule clock_wide
+        incr wide
+      }
+    }
+    assign_ndr -ndr $rule -net [$net getName]
+    incr ruled
+  }
+  puts "CTS $wide of them wider than $clock_long_span um get $clock_long_rule"
+  puts "CTS $ruled clock nets above the leaves get spacing $clock_net_spacing width [expr {$clock_net_width eq "" ? "*1" : $clock_net_width}]"
 }
 
 # ----------------------------------------------------------------

@@ -195,6 +195,11 @@ set setup_repair_options {}
 # own rule on its root nets alone)
 set clock_net_spacing    ""
 set clock_net_width      ""
+# Rule of those clock nets whose pins spread wider than the span
+# (width plus height, um), whose holding resistance is mostly wire
+# (empty: none)
+set clock_long_rule      ""
+set clock_long_span      800.0
 set clock_net_pattern    {^(clk_core|clk_dl|clknet_[0-9]+_.*)$}
 
 # ----------------------------------------------------------------

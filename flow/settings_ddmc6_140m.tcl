@@ -46,6 +46,12 @@ set setup_repair_options    {-setup_margin 0.15}
 # the tree so much faster that a western macro's lead fell to 0.53 ns.
 # The router has no supply shields, so spacing stands alone.
 set clock_net_spacing    "*3"
+# Upper clock nets longer than 800 um, a level-1 net of the downlink
+# clock and the feeds of the western macro clock drivers among them,
+# read 0.32 to 0.35 of the supply with 0.8 to 1.3 kohm of mostly wire;
+# they are drawn three times as wide.
+set clock_long_rule      {-width *3 -spacing *3}
+set clock_long_span      800.0
 
 # ----------------------------------------------------------------
 # Routing
