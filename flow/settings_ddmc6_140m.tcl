@@ -46,12 +46,6 @@ set setup_repair_options    {-setup_margin 0.15}
 # the tree so much faster that a western macro's lead fell to 0.53 ns.
 # The router has no supply shields, so spacing stands alone.
 set clock_net_spacing    "*3"
-# Upper clock nets longer than 800 um, a level-1 net of the downlink
-# clock and the feeds of the western macro clock drivers among them,
-# read 0.32 to 0.35 of the supply with 0.8 to 1.3 kohm of mostly wire;
-# they are drawn three times as wide.
-set clock_long_rule      {-width *3 -spacing *3}
-set clock_long_span      800.0
 
 # ----------------------------------------------------------------
 # Routing
@@ -64,10 +58,11 @@ set quiet_net_spacing    "*3"
 # The core reset tree's top net still read 0.381 of the supply on the
 # router's extraction at three times the spacing: its couplings across
 # layers stay, and 0.9 kohm of holding resistance, mostly wire, turns
-# them into a glitch. Twice the width left 0.656 kohm and 0.326 to 0.339
-# from one layout to the next, so the nets near the roots are drawn
-# three times as wide.
-set quiet_top_rule       {-width *3 -spacing *3}
+# them into a glitch. The nets near the roots are drawn twice as wide,
+# which brought it to 0.32 to 0.34 from one layout to the next; three
+# times the width gave no less, since the couplings across layers grow
+# with the width as the resistance falls.
+set quiet_top_rule       {-width *2 -spacing *3}
 # A leaf that repair has stretched past its planned span (a reset leaf
 # reached 460 um) takes the spacing too.
 set quiet_leaf_span      250.0
