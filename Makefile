@@ -206,8 +206,9 @@ worst-paths:
 # Release 1.1's layouts come first: the grade keeps the die and pins of
 # its base layout, and both must still equal run r13's. The grade is
 # then laid out from its own synthesis with its closing ECO, signed off
-# whole, and given every own check, the proof of its final netlist, its
-# worst paths and its hand-off views.
+# whole, and given every own check (each one runs whatever another
+# gives), the proof of its final netlist, its worst paths and its
+# hand-off views.
 GRADE       = BLOCK=ddmc6_140m
 GRADE_DIR   = build/ddmc6_140m-eco
 GRADE_CHECK = $(GRADE) CHECK_LAYOUT=$(GRADE_DIR) FLOORPLAN_CHECK_DEF=$(GRADE_DIR)/final.def \
@@ -220,7 +221,7 @@ signoff-140m:
 	$(MAKE) si-released || status=1; \
 	$(MAKE) eco-gds $(GRADE) || status=1; \
 	{ $(call signoff_run,signoff/ddmc6_140m.toml,ddmc6_140m); } || status=1; \
-	$(MAKE) $(OWN_CHECKS) $(OWN_CHECKS_ddmc6_140m) $(GRADE_CHECK) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) $(OWN_CHECKS_ddmc6_140m) $(GRADE_CHECK) || status=1; \
 	$(MAKE) equiv $(GRADE) EQUIV_NETLIST=$(GRADE_DIR)/final.v EQUIV_DIR=$(GRADE_DIR)/equiv || status=1; \
 	$(MAKE) worst-paths-140m || status=1; \
 	$(MAKE) views-grade views_check-grade $(GRADE) || status=1; \
