@@ -234,3 +234,25 @@ worst-paths-140m:
 	mkdir -p $(BUILD)/worst-paths
 	python3 runs/worst_paths.py --self-test tests/cases/worst_paths_bad
 	python3 runs/worst_paths.py $(BUILD)/signoff/ddmc6_140m --out $(BUILD)/worst-paths/ddmc6_140m-worst-paths.txt
+
+# Routed picture of the grade with its clock nets above the leaves drawn
+# over it, and the quiet nets under a rule wider and brighter, and the
+# global router's congestion map of its routing stage
+GRADE_WORK = $(GRADE_DIR)/reports
+
+.PHONY: images-140m
+images-140m: $(GRADE_DIR)/final.def
+	mkdir -p $(GRADE_WORK)
+	awk '/^NETS /{nets = 1} nets && /^ *- / {name = $$2} nets && /NONDEFAULTRULE clock_space/ {print name}' $< \
+	  | sort -u > $(GRADE_WORK)/clock_rule_nets.txt
+	awk '/^NETS /{nets = 1} nets && /^ *- / {name = $$2} nets && /NONDEFAULTRULE quiet_(space|wide)/ {print name}' $< \
+	  | sort -u > $(GRADE_WORK)/quiet_rule_nets.txt
+	test -s $(GRADE_WORK)/clock_rule_nets.txt && test -s $(GRADE_WORK)/quiet_rule_nets.txt
+	python3 flow/net_overlay.py --def $< --nets $(GRADE_WORK)/clock_rule_nets.txt \
+	  --layer TopMetal2 --half_width 2000 --out $(GRADE_WORK)/overlay_clock.tcl
+	python3 flow/net_overlay.py --def $< --nets $(GRADE_WORK)/quiet_rule_nets.txt \
+	  --layer TopMetal1 --half_width 4000 --out $(GRADE_WORK)/overlay_quiet.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$(abspath $(GRADE_WORK))/final_rules.png IMAGE_RESOLUTION=2.0 \
+	  IMAGE_OVERLAY="$(GRADE_WORK)/overlay_clock.tcl $(GRADE_WORK)/overlay_quiet.tcl" \
+	  openroad -no_splash -exit flow/image.tcl > $(GRADE_WORK)/image.log 2>&1 || { tail -5 $(GRADE_WORK)/image.log; exit 1; }
+	$(MAKE) congestion_map $(GRADE)

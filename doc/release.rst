@@ -259,3 +259,37 @@ sign-off or stated as limits.
   the supply, equivalence proofs from any power-up state with ``scan_en`` at
   0, two surviving mutants, and the flight revision's worst transition over
   the ECO's own repair target though under its limit.
+- Measured again at the corrected noise limit of 0.33 of the supply, which
+  covers every MOS corner of the kit (review item H2, run r17 on the layouts
+  of run r15), both revisions of release 1.1.1 have nets over it. They are
+  open, and release 1.1.1 is not changed; ``make noise-release-1.1.1``
+  repeats the measurement. The figures are the router's extraction's.
+
+  ===========================  ==============  ==============
+  Net                          Base revision   Flight revision
+  ===========================  ==============  ==============
+  ``scan_en_tree4_net13609``   0.367 (fast)    0.396 (fast)
+  ``scan_en_tree5_net13610``   under           0.389 (fast)
+  ``clknet_8_149__f_clk_core`` 0.349 (slow)    0.373 (slow)
+  ``scan_en_tree2_net13544``   under           0.348 (fast)
+  ``clknet_2_1_0_clk_dl``      under           0.345 (fast)
+  ``clknet_1_0_0_clk_dl``      under           0.339 (fast)
+  ``scan_en_tree3_net13582``   0.337 (fast)    0.337 (fast)
+  ===========================  ==============  ==============
+
+  Of these nets, run r17 simulated ``scan_en_tree2_net13544``,
+  ``scan_en_tree5_net13610``, ``clknet_8_149__f_clk_core`` and
+  ``clknet_2_1_0_clk_dl`` in transient on the same extraction: their peaks
+  are 0.17 to 0.25 of the supply, and no receiving stage moves by more than
+  0.011 of the supply. The other three were not simulated.
+- The transient runs (review item H1) show that the router's own figure of
+  0.67 on the core reset tree's top net is made on an extraction without
+  coupling capacitors and does not measure coupling; the simulated peak on
+  that net is 0.215 (base) and 0.225 (flight).
+- Review item H5 asks for one run of ``make record-si``, or the same target
+  without recording, from an empty ``build/`` on the final commit to exit 0.
+  It was not run in the time of release 1.2, whose clean and release runs
+  took the machine's turn for whole sign-offs. Release 1.1's layouts were
+  rebuilt from empty folders and matched run r13's hashes on commit 0b9874c
+  and again in run r19 (``make si-released``), and release 1.0's on commit
+  0b9874c. The item stays open.

@@ -726,14 +726,35 @@ fast corners, and holds the window at the slow corner.
 ------------------------------------
 
 The quiet nets get their rules from the flow, not from a late reroute. The
-clock nets above the leaves take twice the least spacing from the clock tree
-step on. The upper nets of the ``scan_en`` tree and of both reset trees,
-with their port nets, take three times the least spacing, the rule that
-cured release 1.1.1, from the first global route on, since the ``scan_en``
-tree went over the noise limit on every fresh layout of releases 1.0 and
-1.1. The router has no command for supply shields, so spacing stands alone.
-The routing rule check measures every net under a rule against its rule's
-spacing outside the taper at pins.
+table gives the rules and the step that sets them.
+
+=========================================  ================================  ==============
+Nets                                       Rule                              Set in
+=========================================  ================================  ==============
+clock nets above the leaves, macro clock   3 x least spacing                 clock tree step
+feeds included
+upper nets of the ``scan_en`` and both     3 x least spacing                 routing step
+reset trees, and their port nets
+tree nets four levels or more above the    2 x width, 3 x least spacing      routing step
+leaves
+leaf nets of those trees spread over       3 x least spacing                 routing step
+more than 250 um (width plus height)
+=========================================  ================================  ==============
+
+The plan asked for twice the least spacing on the clock nets. The noise check
+of the first layouts found a 1.4 mm feed of two western macro clock drivers
+at 0.331 of the supply with that rule, so the clock nets take three times the
+spacing. Three times the spacing alone left the core reset tree's top net at
+0.381 on the router's extraction, because its remaining couplings run across
+layers and its 0.9 kohm of holding resistance is mostly wire. Twice the width
+brings its resistance to about 0.65 kohm. A third of the width more gave no
+further gain, since the couplings across layers grow with the width as the
+resistance falls, and splitting such a net with repeaters is the remaining
+cure. Repair can move a leaf's loads apart after the tree is built (one reset
+leaf spread over 460 um), so a leaf wider than 250 um takes the spacing
+rule too. The router has no command for supply shields, so spacing stands
+alone. The routing rule check measures every net under a rule against its
+rule's spacing outside the taper at pins.
 
 10.5 Floorplan and utilization
 ------------------------------
