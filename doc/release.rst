@@ -293,3 +293,8 @@ sign-off or stated as limits.
   rebuilt from empty folders and matched run r13's hashes on commit 0b9874c
   and again in run r19 (``make si-released``), and release 1.0's on commit
   0b9874c. The item stays open.
+- Release 1.1's base layout (and so release 1.1.1's) holds 12 leaf clock
+  buffers with no load: their only loads were the macros' clock pins before
+  each macro got a driver of its own, which the clock tree step left in
+  place. They cost area and clock power but no timing, and release 1.1 is not
+  changed. The speed grade's flow removes such buffers.
