@@ -142,3 +142,41 @@ The comparisons are between the hand-off folders of runs r13 and r15. A
 chip that has integrated release 1.1 takes the new GDS, SPEF, timing models
 and constraint files, and keeps its netlist, pin plan and floorplan. The two
 releases share the top cell name ``ddmc``, so a chip uses one or the other.
+
+7 Speed grade at 140 MHz (release 1.2)
+======================================
+
+``ddmc6_140m`` is the six-channel derivative with its core clock at 140 MHz,
+laid out afresh from its own synthesis to the flight targets (hold
+uncertainty 60 ps, maximum transition 0.9 ns). Its top cell and module are
+still named ``ddmc``, so a chip uses it in place of release 1.1 or 1.1.1. It
+drops into the same chip floorplan: the sign-off holds its pins, pin order
+and outline against release 1.1's final base layout. The table gives what
+the chip sees.
+
+==============================  ==================================================
+Item                            Speed grade against release 1.1
+==============================  ==================================================
+die, outline                    unchanged, 3,289.44 x 1,644.30 um
+pins, pin order                 unchanged (frozen check of run r19)
+LEF pin geometry, power pins    unchanged: the size and all 584 pins, ``VDD`` and
+                                ``VSS`` included, have the same direction, use,
+                                layers and rectangles (``runs/lef_pins.py`` on the
+                                views of runs r15 and r19); 582 pins' antenna
+                                figures follow the new wiring
+supply stripes                  unchanged, TopMetal1
+core clock                      140 MHz (7.142 ns) in place of 115 MHz
+port budgets                    unchanged in nanoseconds
+netlist                         new (40,676 logic cells from its own synthesis)
+GDS                             new cells, places and wiring
+SPEF                            new extraction
+Liberty timing models           new, at 140 MHz
+hand-off SDC                    the same constraints at the grade's period and
+                                flight targets
+power on the workload           108.8 mW (release 1.1: 86.0 mW)
+==============================  ==================================================
+
+A chip that has integrated release 1.1 keeps its pin plan and floorplan,
+and takes the new netlist, GDS, SPEF, timing models and constraint files, and
+its own timing at the new core clock. The grade's downlink and scan clocks are
+those of release 1.1.

@@ -298,3 +298,93 @@ sign-off or stated as limits.
   each macro got a driver of its own, which the clock tree step left in
   place. They cost area and clock power but no timing, and release 1.1 is not
   changed. The speed grade's flow removes such buffers.
+
+Release 1.2
+===========
+
+Release 1.2 is the 140 MHz speed grade ``ddmc6_140m`` of the six-channel
+derivative, for the receiver's faster speed grade. It is one revision, built
+from the RTL to the flight targets (hold uncertainty 60 ps, maximum transition
+0.9 ns on all core nets, SRAM inputs included), in the die and pins of release
+1.1 (specification, section 10). Releases 1.0, 1.1 and 1.1.1 stay as they are.
+
+1 Contents
+----------
+
+The release is made from the files of commit fb4456c, on which run r19 built
+the grade from an empty ``build/``, and the records and notes that follow it.
+``make views-grade BLOCK=ddmc6_140m`` builds the hand-off folder
+``build/ddmc6_140m-eco/views`` with GDS, LEF, Liberty at three corners (one
+session a corner), netlist, SPEF, the stand-alone constraints of both modes at
+every corner, the sign-off report and the closing ECO's change report. The
+integration notes of the derivative give what the chip sees as changed and
+unchanged (section 7).
+
+2 Sign-off
+----------
+
+==========================  ==================================
+Run                         ``ddmc6_140m``
+==========================  ==================================
+whole sign-off, recorded    SIGNOFF PASS, 30 checks, run r19
+release run (--release)     SIGNOFF PASS, 31 checks, run r20
+own checks                  all but two pass (clock report, noise), run r19
+proof of the final netlist  4,159 of 4,159 points, run r19
+==========================  ==================================
+
+The grade's configuration includes its locked limits and nothing else of the
+lock. The goals check holds the die's width, height and area, and the frozen
+check the pins, pin order and outline of release 1.1's final base layout,
+rebuilt byte-equal to run r13's in the same run.
+
+3 Review items
+--------------
+
+- S1: every macro clock leads its capture registers by 0.777 to 0.941 ns at the
+  slow corner as the read path's setup sees it, with at least 0.251 ns
+  of setup slack on the read paths; the clock report gives the leads at the
+  typical and fast corners too.
+- S2 and H3: the clock nets above the leaves take three times the least
+  spacing from the clock tree step, and the quiet trees' upper nets three
+  times the spacing from the routing step, the nets near the roots twice as
+  wide; the routing rule check passed on 941 nets (H4).
+- S3: die width, height and area goals and the frozen pins passed.
+- S4: utilization 54.7% against the ceiling of 56%.
+- S5: the tracker's advance adds over two cycles; the window latency is 10
+  cycles, with 1.0 bins per channel per cycle and none lost, on the locked
+  testbench at 7.142 ns.
+- H1 and H2: the noise limit is 0.33 over every MOS corner. The grade's
+  worst net is over it (next section).
+
+4 Open items
+------------
+
+``signoff/pending`` lists three items of the project's own:
+
+- The clock report finds lane 4's half 0 leading its capture registers by
+  0.941 ns at the slow corner, 0.041 ns over the planned window, on its own
+  extraction; the routing stage read 0.884 ns on the router's. Its read path
+  keeps 0.536 ns of setup slack, and the paths into that macro, which have
+  2.5 ns and more to spare, lose the same 0.041 ns.
+
+- The noise check finds one of 3,391 quiet nets over 0.33 of the supply: the
+  core reset tree's top net at 0.339 at the fast corner, on the router's
+  extraction; the sign-off's extraction gives it no coupling. Transient
+  simulation of the net on the same extraction peaks at 0.240, and no
+  receiving stage moves. Three attempts at the cause missed: three times the
+  spacing (0.381), twice the width as well (0.326 to 0.339 from one layout to
+  the next), and three times the width with wide long clock nets (0.357),
+  because the couplings left run across layers and grow with the width as
+  the resistance falls. The cure left is repeaters that split the net. The
+  grade is therefore not signed off as a whole.
+- Review item H5 (release 1.1.1's clean run on the final commit), listed in
+  release 1.1.1's notes.
+
+The port segments of ``rst_core_n``, ``rst_dl_n`` and ``scan_en`` are not yet
+planned with the pins: the tree report gives their port-to-leaf figures
+(2.554, 2.072 and 2.281 ns from rst_core_n, rst_dl_n and scan_en), and the repair step's buffers stand on them as in release 1.1.
+No supply shields are drawn, because the router has no command for them. The
+limits of release 1.1 stand: no DRC density rules, one nominal extraction for
+both SPEF files of the views, IR drop with the TopMetal1 stripes held at the
+supply, equivalence proofs from any power-up state with ``scan_en`` at 0, and
+two surviving mutants.

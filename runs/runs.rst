@@ -30,6 +30,10 @@ r14    ddmc6 release runs, both            release    +1.019    0         +0.022
 r15    ddmc6 noise cure, base              sign-off   +1.019    0         +0.022    0         0    1,039,194
 r15    ddmc6 noise cure, flight            sign-off   +1.054    0         +0.073    0         0    1,043,206
 r16    noise cure release runs, both       release    +1.019    0         +0.022    0         0    1,039,194
+r17    noise transient and margin tables   analysis   n/a       n/a       n/a       n/a       n/a  n/a
+r18    140 MHz grade, first whole run      sign-off   +0.236    0         +0.083    398 adj.  0    1,096,001
+r19    140 MHz grade, clean run            sign-off   +0.257    0         +0.082    369 adj.  0    1,097,888
+r20    140 MHz grade, release run          release    +0.257    0         +0.082    369 adj.  0    1,097,888
 =====  ==================================  =========  ========  ========  ========  ========  ===  ==============
 
 The synthesis slack of r01 is the synthesis tool's own layout estimate for
@@ -73,3 +77,17 @@ commit dac6f25 mended before the views were built on r15's build. Run r16 is
 the ``--release`` run of both cured configurations on the layouts of r15; its
 row gives the base revision, and its flight figures equal those of r15.
 
+
+Run r17 measured coupling noise on the layouts of run r15: transient
+simulation of the worst quiet nets in ngspice and the noise margin table over
+every MOS corner, which corrected the limit to 0.33 of the supply
+(``r17-noise-transient.rst``). Run r18, ``make record-140m`` from an empty
+``build/`` on commit a58e32a, was the 140 MHz grade's first whole run: SIGNOFF
+PASS (30 checks), with the first synthesis and placement at 7.142 ns in its
+record (``r18-grade-development.rst``); its noise check led to the routing
+rules of the quiet nets. Run r19 is the grade's clean run on commit fb4456c,
+SIGNOFF PASS (30 checks) and recorded in ``signoff.csv``, with two own checks
+missing (``r19-grade-clean.rst``). Their overflow is the global router's count of
+gcell edges over the capacity that the layer adjustments leave; every
+such edge still had free tracks, and the detailed routes ended clean. Run r20 is the ``--release`` run of the
+grade on the layout of r19.
