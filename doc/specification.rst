@@ -722,6 +722,28 @@ feed wire is up to 0.2 ns faster than its global route's estimate. The
 clock report gives every lead and its read slack at the slow, typical and
 fast corners, and holds the window at the slow corner.
 
+The closing ECO judges the leads on the sign-off's kind of extraction: it
+writes the routed layout, extracts it with OpenRCX and the platform's rules,
+as the sign-off and the clock report do, and times the leads on that. The
+router's own extraction read the leads of run r19 up to 0.06 ns off it,
+either way, and the one lead that it put at 0.884 ns stood at 0.941 ns at the
+clock report. On the routed wires the ECO only resizes the macro clock
+drivers, in up to three rounds, each extracted anew. A feed move reroutes an
+upper clock net and moves every lead on it: in development layouts a driver
+moved onto a first-level net shifted the other lead on that net from 0.83 to
+0.46 ns, and three rounds of moves between second- and third-level nets
+swung the leads from 0.72 to 1.28 ns and left one at 0.39 ns with hold at
+-0.02 ns. A lead still over the window with the slowest driver gets a delay
+cell or small buffer in series on the macro's own clock net, which moves no
+other lead (in a development layout, 0.925 ns behind
+``sg13g2_dlygate4sd3_1`` came to 0.84 ns with ``sg13g2_buf_2`` after it).
+Each round repairs hold again, since a macro's clock that moves moves the
+hold checks into the macro. No repair step treats clock nets, so a
+macro whose feed or clock pins see more than 0.88 ns on that extraction
+counts as outside its window too: in a development layout the routing step
+had hung two macro drivers on a long feed whose loads read 0.94 ns against
+the limit of 0.9.
+
 10.4 Routing rules of the quiet nets
 ------------------------------------
 
@@ -749,8 +771,13 @@ spacing. Three times the spacing alone left the core reset tree's top net at
 layers and its 0.9 kohm of holding resistance is mostly wire. Twice the width
 brings its resistance to about 0.65 kohm. A third of the width more gave no
 further gain, since the couplings across layers grow with the width as the
-resistance falls, and splitting such a net with repeaters is the remaining
-cure. Repair can move a leaf's loads apart after the tree is built (one reset
+resistance falls. The core reset tree's top net is therefore split by
+repeaters: a branch of it longer than 700 um from the root buffer to its
+load gets a repeater half way, so that the net is held through its own
+driver and at most about 700 um of wire. One repeater a branch keeps the tree
+within its 8 stages (section 9.3); repeaters every 400 um on every upper
+net of all three trees, tried first, brought the top net to 0.275 but the
+trees to 10 to 12 stages. Repair can move a leaf's loads apart after the tree is built (one reset
 leaf spread over 460 um), so a leaf wider than 250 um takes the spacing
 rule too. The router has no command for supply shields, so spacing stands
 alone. The routing rule check measures every net under a rule against its
@@ -768,7 +795,23 @@ faster adders and registers, so the floorplan check's window for this level
 is 53 +/- 3%. The first synthesis at 7.142 ns planned 52.9% with the
 expected growth, and the grade's netlist 53.7%.
 
-10.6 Power
+10.6 Reset port segments
+------------------------
+
+Each reset synchronizer, its two stages and its test bypass, is placed in
+the row next to its port's pin before global placement and held there, so
+that the asynchronous port segment is the port's input buffer and a few
+microns of wire, and the synchronized net carries the distance through the
+tree's trunk. ``rst_core_n``'s pin lies in the clock trunk's channel between
+two macro columns, whose rows are blocked, so its synchronizer stands at the
+channel's edge, 24 um from the pin. In run r19 the synchronizers stood where
+placement put them, up to 600 um from their pins and with their two stages
+600 um apart, and repair had built the port segments: four cells on
+``rst_core_n`` and eight on ``rst_dl_n``. ``scan_en`` drives its tree's trunk
+from its pin. The tree report gives each tree's figures from its root and
+from its port.
+
+10.7 Power
 ----------
 
 Power on the workload is expected to rise with the clock to about 105 mW,

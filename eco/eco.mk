@@ -5,7 +5,7 @@
 ECO_DIR     ?= build/$(BLOCK)-eco
 ECO_LOGS     = $(ECO_DIR)/logs
 ECO_CONFIG   = signoff/$(BLOCK)_eco.toml
-ECO_INPUTS   = eco/eco.tcl flow/macro_lead.tcl flow/libraries.tcl flow/settings.tcl $(BLOCK_SETTINGS_INPUTS) flow/read_constraints.tcl \
+ECO_INPUTS   = eco/eco.tcl flow/macro_lead.tcl flow/rcx_extract.tcl flow/libraries.tcl flow/settings.tcl $(BLOCK_SETTINGS_INPUTS) flow/read_constraints.tcl \
                $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(LAYOUT_DIR)/final.odb
 
 .PHONY: eco eco-gds eco-report eco-signoff eco-signoff-quick

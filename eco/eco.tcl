@@ -166,6 +166,30 @@ proc resized_beyond {cap_um} {
   return $found
 }
 
+# The macro clock leads are judged on the sign-off's kind of extraction
+# (OpenRCX, through flow/rcx_extract.tcl), which the clock report reads
+# too: the layout tool's own extraction read the leads of run r19 up to
+# 0.06 ns off it, either way, and one lead that it read inside the window
+# stood outside it at the clock report. The routed DEF of the moment is
+# extracted, and its SPEF read in place of the tool's parasitics.
+set lead_extraction_count 0
+proc lead_extraction {} {
+  global layout_dir flow_dir
+  incr ::lead_extraction_count
+  set work $layout_dir/lead_extraction
+  file mkdir $work
+  set def_file  $work/lead_$::lead_extraction_count.def
+  set spef_file $work/lead_$::lead_extraction_count.spef
+  write_def $def_file
+  if {[catch {exec env RCX_DEF=$def_file RCX_SPEF=$spef_file openroad -no_splash -exit $flow_dir/rcx_extract.tcl \
+                > $work/lead_$::lead_extraction_count.log 2>@1} message] || ![file exists $spef_file]} {
+    eco_fail "the extraction of $def_file failed: $message (log $work/lead_$::lead_extraction_count.log)"
+  }
+  read_spef $spef_file
+  file delete $def_file $spef_file
+  puts "ECO macro clock leads read on the extraction of $def_file"
+}
+
 remove_fillers
 global_route -start_incremental
 # Macro clock drivers whose lead left the window on the routed wires
@@ -173,6 +197,10 @@ global_route -start_incremental
 # the repairs.
 if {$eco_macro_lead_window ne ""} {
   source $flow_dir/macro_lead.tcl
+  # The closing ECO reads the sign-off's kind of extraction, so the
+  # macro clock feeds' transition is judged against its own limit here.
+  set sram_clock_slew_limit $eco_lead_slew_limit
+  lead_extraction
   lassign $eco_macro_lead_window lead_low lead_high
   set trimmed 0
   foreach inst [$block getInsts] {
@@ -180,7 +208,8 @@ if {$eco_macro_lead_window ne ""} {
       continue
     }
     set lead [capture_lead $inst]
-    if {$lead >= $lead_low && $lead <= $lead_high && [read_slack $inst] >= $sram_read_margin} {
+    if {$lead >= $lead_low && $lead <= $lead_high && [read_slack $inst] >= $sram_read_margin
+        && [slew_cost $inst] == 0} {
       continue
     }
     set driver ""
@@ -202,6 +231,8 @@ if {$eco_macro_lead_window ne ""} {
       [lindex $best 1] [capture_lead $inst]]
     incr trimmed
   }
+  # The repairs time the tool's own extraction, as before the trim.
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 }
 repair_transition
 if {$eco_setup_margin ne ""} {
@@ -398,17 +429,37 @@ proc lead_outliers {} {
   foreach inst [$::block getInsts] {
     if {[[$inst getMaster] getName] eq $sram_master} {
       set lead [capture_lead $inst]
-      if {$lead < $low || $lead > $high || [read_slack $inst] < $sram_read_margin} {
-        lappend found [list $inst $lead]
+      if {$lead < $low || $lead > $high || [read_slack $inst] < $sram_read_margin || [slew_cost $inst] > 0} {
+        lappend found [list $inst $lead [lead_slew $inst]]
       }
     }
   }
   return $found
 }
 
+# Cost of a choice on the global routes' estimate: the lead and its
+# transition shifted by the macro's own error between the estimate and
+# the extraction, and a missed read margin
+proc round_cost {inst error slew_error} {
+  global sram_read_margin sram_clock_slew_limit sram_clock_lead
+  estimate_parasitics -global_routing
+  set predicted [expr {[capture_lead $inst] + $error}]
+  set cost [expr {abs($predicted - $sram_clock_lead)}]
+  if {[read_slack $inst] < $sram_read_margin} {
+    set cost [expr {$cost + 10.0}]
+  }
+  if {$sram_clock_slew_limit > 0} {
+    set predicted_slew [expr {[lead_slew $inst] + $slew_error}]
+    if {$predicted_slew > $sram_clock_slew_limit} {
+      set cost [expr {$cost + 10.0 + $predicted_slew - $sram_clock_slew_limit}]
+    }
+  }
+  return [list $cost $predicted]
+}
+
 if {$eco_macro_lead_window ne ""} {
   for {set round 1} {$round <= $eco_lead_rounds} {incr round} {
-    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+    lead_extraction
     set outliers [lead_outliers]
     puts "ECO lead round $round: [llength $outliers] macro clock leads outside the window"
     if {[llength $outliers] == 0} {
@@ -417,12 +468,15 @@ if {$eco_macro_lead_window ne ""} {
     estimate_parasitics -global_routing
     set touched_nets {}
     foreach entry $outliers {
-      lassign $entry inst extracted
+      lassign $entry inst extracted extracted_slew
       set driver [macro_clock_driver $inst]
       set driver_input [$driver findITerm A]
       set error [expr {$extracted - [capture_lead $inst]}]
+      set slew_error [expr {$extracted_slew - [lead_slew $inst]}]
       set best ""
-      foreach feed [macro_feeds $inst [$driver_input getNet]] {
+      set current_feed [$driver_input getNet]
+      set feeds [expr {$eco_lead_feed_moves ? [macro_feeds $inst $current_feed] : [list $current_feed]}]
+      foreach feed $feeds {
         if {[$driver_input getNet] ne $feed} {
           if {[net_load_count $feed] >= $cts_cluster_size} {
             continue
@@ -434,12 +488,7 @@ if {$eco_macro_lead_window ne ""} {
         }
         foreach master $sram_clock_drivers {
           replace_cell [$driver getName] $master
-          estimate_parasitics -global_routing
-          set predicted [expr {[capture_lead $inst] + $error}]
-          set cost [expr {abs($predicted - $sram_clock_lead)}]
-          if {[read_slack $inst] < $sram_read_margin} {
-            set cost [expr {$cost + 10.0}]
-          }
+          lassign [round_cost $inst $error $slew_error] cost predicted
           if {$best eq "" || $cost < [lindex $best 0]} {
             set best [list $cost $feed $master $predicted]
           }
@@ -454,8 +503,86 @@ if {$eco_macro_lead_window ne ""} {
       puts [format "ECO %s lead %.3f ns on the wires, fed from %s by %s, %.3f ns expected" [$inst getName] \
         $extracted [$feed getName] $master $predicted]
       lappend touched_nets $feed [[$driver findITerm X] getNet]
+
+      # A lead still over the window with the slowest choice of driver
+      # gets a delay cell in series between the driver and the macro's
+      # clock pins. Only the macro's own clock net is split, so no other
+      # lead moves. The cell is kept where it brings the lead nearer.
+      if {[llength $eco_lead_series_cells] && $predicted > [lindex $sram_clock_lead_bounds 1]} {
+        lassign [$driver getLocation] driver_x driver_y
+        set clock_net [[$driver findITerm X] getNet]
+        set series [insert_buffer -buffer_cell [lindex $eco_lead_series_cells 0] \
+          -load_pins [list "[$inst getName]/A_CLK" "[$inst getName]/B_CLK"] \
+          -location [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]] \
+          -buffer_name clkbuf_sram_delay -net_name clknet_sram_delay]
+        if {[catch {$series getName} series_name]} {
+          set series_name [get_full_name $series]
+        }
+        set series [$block findInst $series_name]
+        global_route -start_incremental
+        global_route -end_incremental
+        set series_best ""
+        foreach cell $eco_lead_series_cells {
+          replace_cell $series_name $cell
+          foreach master $sram_clock_drivers {
+            replace_cell [$driver getName] $master
+            lassign [round_cost $inst $error $slew_error] series_cost series_predicted
+            if {$series_best eq "" || $series_cost < [lindex $series_best 0]} {
+              set series_best [list $series_cost $cell $master $series_predicted]
+            }
+          }
+        }
+        lassign $series_best series_cost cell series_master series_predicted
+        if {$series_cost < $cost} {
+          replace_cell $series_name $cell
+          replace_cell [$driver getName] $series_master
+          lappend touched_nets $clock_net [[$series findITerm X] getNet]
+          puts [format "ECO %s gets %s in series after %s (%s): %.3f ns expected" [$inst getName] $cell \
+            [$driver getName] $series_master $series_predicted]
+        } else {
+          set series_net [[$series findITerm X] getNet]
+          foreach iterm [$series_net getITerms] {
+            if {[$iterm getInst] ne $series} {
+              $iterm disconnect
+              $iterm connect $clock_net
+            }
+          }
+          odb::dbInst_destroy $series
+          odb::dbNet_destroy $series_net
+          replace_cell [$driver getName] $master
+          global_route -start_incremental
+          global_route -end_incremental
+          puts [format "ECO %s: no delay cell in series brings the lead nearer" [$inst getName]]
+        }
+      }
     }
     lappend touched_nets {*}[remove_dangling_buffers $block]
+    # A macro's clock that moved moves the hold checks into the macro, so
+    # hold is repaired again, and every net on a new or resized cell is
+    # routed again.
+    if {$eco_lead_hold_repair} {
+      foreach inst [$block getInsts] {
+        set round_master([$inst getName]) [[$inst getMaster] getName]
+      }
+      estimate_parasitics -global_routing
+      repair_timing -hold -hold_margin $eco_hold_margin
+      set hold_changed 0
+      foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[info exists round_master($name)] && $round_master($name) eq [[$inst getMaster] getName]} {
+          continue
+        }
+        incr hold_changed
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend touched_nets $net
+          }
+        }
+      }
+      array unset round_master
+      puts "ECO lead round $round: hold repair added or resized $hold_changed cells"
+    }
     legalize_changed
     global_route -start_incremental
     foreach net [lsort -unique $touched_nets] {
@@ -467,7 +594,7 @@ if {$eco_macro_lead_window ne ""} {
     detailed_route -output_drc $report_dir/eco_route_drc.rpt -bottom_routing_layer $min_routing_layer \
       -top_routing_layer $max_routing_layer
   }
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  lead_extraction
   set outliers [lead_outliers]
   foreach entry $outliers {
     lassign $entry inst lead

@@ -42,15 +42,48 @@ proc read_slack {inst} {
   return [expr {[$read_path slack] * 1e9}]
 }
 
+# Worst transition at the loads of a macro's clock driver's feed and of
+# its clock net. No repair step treats clock nets, so a feed that takes
+# more drivers than its wire can drive would keep its slow edge.
+proc lead_slew {inst} {
+  set driver [macro_clock_driver $inst]
+  set worst 0.0
+  foreach net [list [[$driver findITerm A] getNet] [[$inst findITerm A_CLK] getNet]] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+# Cost of a transition over the planned limit, which weighs as much as a
+# missed read margin (no limit when sram_clock_slew_limit is 0)
+proc slew_cost {inst} {
+  global sram_clock_slew_limit
+  if {$sram_clock_slew_limit <= 0} {
+    return 0.0
+  }
+  set slew [lead_slew $inst]
+  if {$slew <= $sram_clock_slew_limit} {
+    return 0.0
+  }
+  return [expr {10.0 + $slew - $sram_clock_slew_limit}]
+}
+
 # Choice among drivers and feeds: the lead nearest the planned one among
-# those that leave the read path its setup margin, else the best margin
+# those that leave the read path its setup margin and the feed its
+# transition, else the best margin
 proc lead_cost {inst} {
   global sram_clock_lead sram_read_margin
   set slack [read_slack $inst]
   if {$slack < $sram_read_margin} {
-    return [expr {10.0 + $sram_read_margin - $slack}]
+    return [expr {10.0 + $sram_read_margin - $slack + [slew_cost $inst]}]
   }
-  return [expr {abs([capture_lead $inst] - $sram_clock_lead)}]
+  return [expr {abs([capture_lead $inst] - $sram_clock_lead) + [slew_cost $inst]}]
 }
 
 proc net_load_count {net} {

@@ -20,6 +20,110 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # ----------------------------------------------------------------
+# Cells planned with their pins
+# ----------------------------------------------------------------
+# The listed cells (a reset synchronizer with its test bypass) stand
+# side by side in the row next to their port's pin, locked there through
+# global placement, so that the port's asynchronous segment is a few
+# microns long and the synchronized net carries the distance to the tree.
+# Legalization moved the downlink's synchronizer 200 um from its pin, so
+# they go back to their places at the end of the stage (below).
+proc place_beside_pin {port prefix} {
+  global tie_high_master tie_low_master
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    puts "PLACE FAIL: no port $port to place $prefix beside"
+    exit 1
+  }
+  set pin_box [$bterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set cells {}
+  set width 0
+  foreach inst [$block getInsts] {
+    if {[string first "$prefix." [$inst getName]] != 0} {
+      continue
+    }
+    if {[[$inst getMaster] getName] in [list $tie_high_master $tie_low_master]} {
+      continue
+    }
+    lappend cells $inst
+    incr width [[$inst getMaster] getWidth]
+  }
+  if {[llength $cells] == 0} {
+    puts "PLACE FAIL: no cells of $prefix to place beside $port"
+    exit 1
+  }
+  # The row nearest the pin that has room for the cells at the pin's x,
+  # one row in from the core's edge
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] > $pin_x - $width || [$box xMax] < $pin_x + $width} {
+      continue
+    }
+    set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    lappend best [list $distance $row]
+  }
+  if {[llength $best] < 2} {
+    puts "PLACE FAIL: no row beside port $port with room for $prefix"
+    exit 1
+  }
+  set row  [lindex [lsort -integer -index 0 $best] 1 1]
+  set box  [$row getBBox]
+  set site [[$row getSite] getWidth]
+  # The nearest free stretch of the row: a hard blockage (such as the
+  # clock trunk's channel between macro columns) may lie over the pin.
+  set blocked {}
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    if {![$blockage isSoft] && [$area yMin] < [$box yMax] && [$area yMax] > [$box yMin]} {
+      lappend blocked [list [$area xMin] [$area xMax]]
+    }
+  }
+  set start [expr {[$box xMin] + (($pin_x - $width / 2 - [$box xMin]) / $site) * $site}]
+  set x ""
+  for {set step 0} {$step < 2000 && $x eq ""} {incr step} {
+    foreach candidate [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+      if {$candidate < [$box xMin] || $candidate + $width > [$box xMax]} {
+        continue
+      }
+      set free 1
+      foreach span $blocked {
+        if {$candidate < [lindex $span 1] && $candidate + $width > [lindex $span 0]} {
+          set free 0
+        }
+      }
+      if {$free} {
+        set x $candidate
+        break
+      }
+    }
+  }
+  if {$x eq ""} {
+    puts "PLACE FAIL: no free stretch of row [$row getName] for $prefix beside port $port"
+    exit 1
+  }
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $cells] {
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [$box yMin]
+    $inst setPlacementStatus LOCKED
+    set ::pin_cell_place([$inst getName]) [list $x [$box yMin] [$row getOrient]]
+    incr x [[$inst getMaster] getWidth]
+  }
+  puts [format "PLACE %d cells of %s beside port %s (x %.2f um), row %s from x %.2f um" [llength $cells] $prefix \
+    $port [expr {$pin_x / double($dbu)}] [$row getName] [expr {($x - $width) / double($dbu)}]]
+  return $cells
+}
+
+set pin_cells {}
+foreach {port prefix} $port_segment_cells {
+  lappend pin_cells {*}[place_beside_pin $port $prefix]
+}
+
+# ----------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------
 if {[llength $signal_tree_roots]} {
@@ -27,6 +131,9 @@ if {[llength $signal_tree_roots]} {
   source $flow_dir/signal_trees.tcl
 }
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+foreach inst $pin_cells {
+  $inst setPlacementStatus PLACED
+}
 if {[llength $signal_tree_roots]} {
   unset_dont_touch [get_nets $signal_tree_nets]
 
@@ -87,6 +194,22 @@ foreach port $repair_free_ports {
 detailed_placement
 improve_placement
 estimate_parasitics -placement
+
+# The cells placed beside their pins go back to their planned places,
+# locked, and legalization moves the cells that now overlap them.
+if {[llength $pin_cells]} {
+  foreach inst $pin_cells {
+    lassign $pin_cell_place([$inst getName]) x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $pin_cells {
+    $inst setPlacementStatus PLACED
+  }
+  estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------
 # Checks

@@ -136,6 +136,15 @@ set signal_tree_upper_fanout  8
 set signal_tree_leaf_span     0
 set signal_tree_trunk_start   100.0
 set signal_tree_trunk_distance 0
+# Ports and the cells (an instance name prefix) placed beside their pins
+# ahead of global placement, such as a reset synchronizer ({} none)
+set port_segment_cells {}
+# Longest wire from an upper net's driver to a pin, past which the net
+# gets repeaters, the lowest level whose output nets are so split (0: no
+# repeaters), and the trees that get them
+set signal_tree_repeat_distance 0
+set signal_tree_repeat_level    2
+set signal_tree_repeat_roots    {}
 # Planned transition at the trees' loads, for which each buffer is sized
 # from signal_tree_sizes (0: no sizing), and whether the trees' cells and
 # nets above the leaves are kept from the repair steps
@@ -180,6 +189,9 @@ set sram_clock_feed_levels 3
 # Setup slack that a lead taken against the capture registers must leave
 # on the read path
 set sram_read_margin       0.1
+# Transition at the loads of a macro clock driver's feed and clock net
+# past which a feed or driver is not chosen (0: not judged)
+set sram_clock_slew_limit  0
 # Rounds of driver changes on the global routes, and tree nets that no
 # macro clock driver may hang on
 set sram_clock_lead_passes 1
@@ -212,6 +224,17 @@ set eco_transition_margin 20
 set eco_setup_margin      ""
 set eco_macro_lead_window ""
 set eco_lead_rounds       3
+# Transition at the loads of a macro clock driver's feed and clock net
+# past which the closing ECO chooses no feed or driver (0: not judged)
+set eco_lead_slew_limit   0
+# Whether the closing ECO's rounds on the routed wires may move a macro
+# clock driver to another feed, or only resize it, and whether each round
+# repairs hold again
+set eco_lead_feed_moves   1
+set eco_lead_hold_repair  0
+# Delay cells that the closing ECO may put in series between a macro
+# clock driver and the macro, for a lead over its window ({} none)
+set eco_lead_series_cells {}
 
 
 # ----------------------------------------------------------------

@@ -21,6 +21,24 @@ set utilization_window   0.03
 # router's estimate on the sign-off's extraction at the slow corner.
 set repair_design_options {-slew_margin 20}
 
+# The core reset tree's top net ran 4.2 mm from its root buffer to six
+# loads up to 1.34 mm away, and read 0.339 of the supply at the noise
+# check after three routing rules had been tried on it (specification,
+# section 10). It is split by repeaters instead, one on each branch
+# longer than 700 um, which keeps the tree within its 8 stages. Split at
+# 400 um on every upper net of all three trees, the top net read 0.275
+# at most, but the trees grew to 10 to 12 stages.
+set signal_tree_repeat_distance 700.0
+set signal_tree_repeat_level    5
+set signal_tree_repeat_roots    {u_core_reset}
+
+# The reset ports' segments are planned with their pins: each reset
+# synchronizer and its test bypass stand in the row next to its port's
+# pin. Run r19 left them where placement put them, up to 600 um from the
+# pin, with their two stages 600 um apart and the port segments built by
+# repair (four cells on rst_core_n, eight on rst_dl_n).
+set port_segment_cells {rst_core_n u_core_reset rst_dl_n u_dl_reset}
+
 # ----------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------
@@ -76,3 +94,24 @@ set quiet_leaf_span      250.0
 # nanosecond from the global routes to the routed wires.
 set eco_setup_margin      0.1
 set eco_macro_lead_window {0.77 0.88}
+# On the routed wires the ECO only resizes macro clock drivers. A feed
+# move reroutes an upper clock net: in development layouts a driver moved
+# onto a first-level net shifted the other lead on it from 0.83 to
+# 0.46 ns, and three rounds of moves between second- and third-level nets
+# swung the leads from 0.72 to 1.28 ns and ended with one at 0.39 ns and
+# hold at -0.02 ns.
+# Each round repairs hold again, since a macro's clock that moves moves
+# the hold checks into the macro.
+set eco_lead_feed_moves   0
+set eco_lead_hold_repair  1
+# A lead over the window with the slowest driver (a development layout had
+# one at 0.925 ns behind sg13g2_dlygate4sd3_1) gets a delay cell in series
+# on the macro's own clock net, which moves no other lead.
+set eco_lead_series_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_buf_1 sg13g2_buf_2}
+# No repair step treats clock nets. A development layout had two macro
+# drivers hung on a long feed at the routing stage, whose loads read
+# 0.94 ns against the limit of 0.9 on the sign-off's extraction. The
+# closing ECO, which reads that extraction, counts such a feed as out of
+# its window and resizes the drivers on it. Held at the earlier
+# stages, on their estimates, the same guard left a lead at 0.54 ns.
+set eco_lead_slew_limit   0.88

@@ -210,6 +210,58 @@ foreach root $signal_tree_roots {
     set loads $next
   }
 
+  # Repeaters on the upper nets: a load farther from its driver than the
+  # repeat distance gets repeaters at even steps between the two, so that
+  # no wire of an upper net runs longer than that distance to a pin. A
+  # long upper net holds its value through the resistance of its whole
+  # wire and couples along all of it; split, each piece is held through
+  # a short wire by its own driver. Each repeater's level lies between
+  # its net's level and the one below, nearer the loads first, so that
+  # the sizing below still goes from the leaves up.
+  if {$signal_tree_repeat_distance > 0 && $root in $signal_tree_repeat_roots} {
+    set repeat_count 0
+    foreach entry $tree_buffers {
+      lassign $entry entry_level buffer_name
+      if {$entry_level < $signal_tree_repeat_level} {
+        continue
+      }
+      set inst [$block findInst $buffer_name]
+      lassign [iterm_point [$inst findITerm X] $dbu] driver_x driver_y
+      set far_loads {}
+      foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        lassign [iterm_point $iterm $dbu] x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance > $signal_tree_repeat_distance} {
+          lappend far_loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $distance]
+        }
+      }
+      foreach load $far_loads {
+        lassign $load x y load_pin distance
+        set segments [expr {int(ceil($distance / $signal_tree_repeat_distance))}]
+        for {set step [expr {$segments - 1}]} {$step >= 1} {incr step -1} {
+          set repeater_x [expr {$driver_x + ($x - $driver_x) * $step / double($segments)}]
+          set repeater_y [expr {$driver_y + ($y - $driver_y) * $step / double($segments)}]
+          set buffer [insert_buffer -buffer_cell $signal_tree_branch_master -load_pins [list $load_pin] \
+            -location [list $repeater_x $repeater_y] -buffer_name ${prefix}_tree${entry_level}r \
+            -net_name ${prefix}_tree${entry_level}_net]
+          if {[catch {$buffer getName} repeater_name]} {
+            set repeater_name [get_full_name $buffer]
+          }
+          set repeater_level [expr {$entry_level - 1 + ($segments - $step) / double($segments)}]
+          lappend tree_buffers [list $repeater_level $repeater_name $signal_tree_branch_master]
+          set load_pin "$repeater_name/A"
+          incr buffer_count
+          incr repeat_count
+        }
+      }
+    }
+    puts [format "TREE %s: %d repeaters on upper nets, none of their wires longer than %.0f um to a pin" \
+      $root $repeat_count $signal_tree_repeat_distance]
+  }
+
   # A root far from its driver gets a trunk: a buffer beside the driver
   # and repeaters on to the root, so that the long wire has strong
   # drivers of its own.
@@ -264,7 +316,7 @@ foreach root $signal_tree_roots {
     }
     estimate_parasitics -placement
     set worst_slew 0.0
-    foreach entry [lsort -integer -index 0 $tree_buffers] {
+    foreach entry [lsort -real -index 0 $tree_buffers] {
       set buffer_name [lindex $entry 1]
       set inst [$block findInst $buffer_name]
       set output [$inst findITerm X]
@@ -289,7 +341,7 @@ foreach root $signal_tree_roots {
         }
       }
       set worst_slew [expr {max($worst_slew, $slew)}]
-      set entry_level [lindex $entry 0]
+      set entry_level [expr {int(ceil([lindex $entry 0]))}]
       if {![info exists level_slew($entry_level)] || $slew > $level_slew($entry_level)} {
         set level_slew($entry_level) $slew
       }
