@@ -432,17 +432,19 @@ A review of release 1.1.1 found H1 to H5, and a review of the plan for the
        0.33: 3 nets over on the base revision (worst 0.367) and 7 on the
        flight revision (worst 0.396), listed open in its release notes.
      - margin table and noise check of release 1.1.1 (run r17) and of the
-       speed grade (run r19)
+       speed grade (runs r19 and r22)
    * - H3
      - The upper clock nets read 0.33 to 0.37 of the supply (r15), and a
        late reroute of three of them failed hold by 46 and 134 ps.
      - serious
      - In the speed grade the clock nets above the leaves take twice the
        least spacing from the clock tree step on, before timing and hold
-       repair. The router has no command for supply shields, so none are
-       drawn. In run r19 the worst clock net reads 0.307 of the supply
-       (limit 0.33).
-     - noise check, tree and clock reports of run r19
+       repair (three times, since twice left a feed at 0.331). The router
+       has no command for supply shields, so none are drawn. In run r19 the
+       worst clock net read 0.307 of the supply (limit 0.33); in run r22 two
+       clock nets read 0.393 and 0.340, both long upper nets, the first a
+       feed of three east macro clock drivers. They are listed open.
+     - noise check, tree and clock reports of runs r19 and r22
    * - H4
      - Nothing checks that a net under a rule keeps its rule's spacing; the
        sign-off's routing check holds it to the LEF spacing only.
@@ -451,8 +453,9 @@ A review of release 1.1.1 found H1 to H5, and a review of the plan for the
        rule's spacing outside the taper at pins and fails on six bad copies
        of the layout. Release 1.1.1's cured nets keep their rule (least
        margin 0.000 um base, 0.005 um flight, against supply vias), and so
-       do the speed grade's 941 nets under rules (run r19).
-     - routing rule check of run r19
+       do the speed grade's 941 nets under rules in run r19 and 990 in run
+       r22.
+     - routing rule check of runs r19 and r22
    * - H5
      - Release 1.1.1's clean run ended with exit 2 at the views manifest, so
        no commit has given one run of ``make record-si`` from an empty build
@@ -470,10 +473,15 @@ A review of release 1.1.1 found H1 to H5, and a review of the plan for the
      - The lead is planned at 0.75 to 0.9 ns as the timer sees it, against
        the capture registers, and judged with the read path's setup slack.
        The clock tree step reached 0.81 to 0.90 ns on every macro in run
-       r19. On the routed layout the clock report reads eleven leads from
-       0.777 to 0.893 ns and one, lane 4's half 0, at 0.941 ns, over the
-       window, with 0.536 ns of read slack; it is listed open.
-     - clock report at every corner and the worst paths of run r19
+       r19, but on the routed layout the clock report read one lead at
+       0.941 ns, which the router's extraction had put at 0.884 ns. The
+       closing ECO now judges the leads on the sign-off's kind of
+       extraction, resizes the drivers or adds a delay cell in series on a
+       macro's own clock net, and repairs hold after each round. In run r22
+       the clock report reads all twelve leads at 0.791 to 0.892 ns, with
+       at least 0.255 ns of read slack.
+     - clock report at every corner and the worst paths of runs r19 and
+       r22
    * - S2
      - The routing rule protected the clock nets and left out the
        ``scan_en`` tree, which went over the limit on every fresh layout.
@@ -482,10 +490,12 @@ A review of release 1.1.1 found H1 to H5, and a review of the plan for the
        their port nets, take three times the least spacing from the first
        global route, the nets near the roots twice the width as well; the
        upper clock nets take three times the least spacing. In run r19 the
-       ``scan_en`` tree's worst net reads 0.244 of the supply; the core
-       reset tree's top net reads 0.339, over the limit after three
-       attempts, and is listed open.
-     - noise check of run r19
+       ``scan_en`` tree's worst net read 0.244 of the supply and the core
+       reset tree's top net 0.339, over the limit after three routing
+       rules. That net is now split by a repeater on each branch longer
+       than 700 um: in run r22 the core reset tree's worst net reads 0.271
+       and the ``scan_en`` tree's 0.308.
+     - noise check of runs r19 and r22
    * - S3
      - A locked die area admits an outline that does not fit the chip's
        slot (3,300.00 x 1,639.00 um has the same area).
@@ -493,7 +503,7 @@ A review of release 1.1.1 found H1 to H5, and a review of the plan for the
      - The locked limits hold the die's width and height as goals, and the
        grade's sign-off freezes pins, pin order and outline against release
        1.1's final base layout.
-     - goals and frozen checks of run r19
+     - goals and frozen checks of runs r19 and r22
    * - S4
      - No utilization ceiling for the grade, while release 1.1's flight
        layout is at 53.7% and the floorplan check allows 53 +/- 2%.
@@ -501,7 +511,8 @@ A review of release 1.1.1 found H1 to H5, and a review of the plan for the
      - The grade is planned to at most 56%. Its floorplan check's window is
        53 +/- 3%, and the cell count and area by unit are given from the
        first synthesis at 7.142 ns on.
-     - cell area by unit (runs r18 and r19) and utilization, run r19
+     - cell area by unit (runs r18 and r19) and utilization, runs r19
+       (54.7%) and r22 (54.8%)
    * - S5
      - The tracker fix spent the spare window cycle on a path that is not on
        the window path: the advance loads at the end of an integration from
@@ -511,4 +522,4 @@ A review of release 1.1.1 found H1 to H5, and a review of the plan for the
        over two cycles after the commit point under ``DDMC_SPEED_GRADE``,
        off the window path, and the window latency stays at 10 cycles.
      - worst paths of the first placement (run r18) and the workload run's
-       latency figure (run r19)
+       latency figure (runs r19 and r22)

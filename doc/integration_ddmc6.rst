@@ -158,12 +158,12 @@ the chip sees.
 Item                            Speed grade against release 1.1
 ==============================  ==================================================
 die, outline                    unchanged, 3,289.44 x 1,644.30 um
-pins, pin order                 unchanged (frozen check of run r19)
+pins, pin order                 unchanged (frozen check of runs r19 and r22)
 LEF pin geometry, power pins    unchanged: the size and all 584 pins, ``VDD`` and
                                 ``VSS`` included, have the same direction, use,
                                 layers and rectangles (``runs/lef_pins.py`` on the
-                                views of runs r15 and r19); 582 pins' antenna
-                                figures follow the new wiring
+                                views of run r15 and of runs r19 and r22); 582
+                                pins' antenna figures follow the new wiring
 supply stripes                  unchanged, TopMetal1
 core clock                      140 MHz (7.142 ns) in place of 115 MHz
 port budgets                    unchanged in nanoseconds
@@ -173,7 +173,7 @@ SPEF                            new extraction
 Liberty timing models           new, at 140 MHz
 hand-off SDC                    the same constraints at the grade's period and
                                 flight targets
-power on the workload           108.8 mW (release 1.1: 86.0 mW)
+power on the workload           109.0 mW in run r22 (release 1.1: 86.0 mW)
 ==============================  ==================================================
 
 A chip that has integrated release 1.1 keeps its pin plan and floorplan,

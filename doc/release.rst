@@ -265,17 +265,17 @@ sign-off or stated as limits.
   open, and release 1.1.1 is not changed; ``make noise-release-1.1.1``
   repeats the measurement. The figures are the router's extraction's.
 
-  ===========================  ==============  ==============
-  Net                          Base revision   Flight revision
-  ===========================  ==============  ==============
-  ``scan_en_tree4_net13609``   0.367 (fast)    0.396 (fast)
-  ``scan_en_tree5_net13610``   under           0.389 (fast)
-  ``clknet_8_149__f_clk_core`` 0.349 (slow)    0.373 (slow)
-  ``scan_en_tree2_net13544``   under           0.348 (fast)
-  ``clknet_2_1_0_clk_dl``      under           0.345 (fast)
-  ``clknet_1_0_0_clk_dl``      under           0.339 (fast)
-  ``scan_en_tree3_net13582``   0.337 (fast)    0.337 (fast)
-  ===========================  ==============  ==============
+  =============================  ==============  ==============
+  Net                            Base revision   Flight revision
+  =============================  ==============  ==============
+  ``scan_en_tree4_net13609``     0.367 (fast)    0.396 (fast)
+  ``scan_en_tree5_net13610``     under           0.389 (fast)
+  ``clknet_8_149__f_clk_core``   0.349 (slow)    0.373 (slow)
+  ``scan_en_tree2_net13544``     under           0.348 (fast)
+  ``clknet_2_1_0_clk_dl``        under           0.345 (fast)
+  ``clknet_1_0_0_clk_dl``        under           0.339 (fast)
+  ``scan_en_tree3_net13582``     0.337 (fast)    0.337 (fast)
+  =============================  ==============  ==============
 
   Of these nets, run r17 simulated ``scan_en_tree2_net13544``,
   ``scan_en_tree5_net13610``, ``clknet_8_149__f_clk_core`` and
@@ -311,14 +311,17 @@ from the RTL to the flight targets (hold uncertainty 60 ps, maximum transition
 1 Contents
 ----------
 
-The release is made from the files of commit fb4456c, on which run r19 built
+The release is made from the files of commit d3f53a0, on which run r22 built
 the grade from an empty ``build/``, and the records and notes that follow it.
-``make views-grade BLOCK=ddmc6_140m`` builds the hand-off folder
-``build/ddmc6_140m-eco/views`` with GDS, LEF, Liberty at three corners (one
-session a corner), netlist, SPEF, the stand-alone constraints of both modes at
-every corner, the sign-off report and the closing ECO's change report. The
-integration notes of the derivative give what the chip sees as changed and
-unchanged (section 7).
+Its first build, from commit fb4456c (runs r19 and r20), missed the clock
+report and the noise check; commit d3f53a0 answers both at their causes and
+places the reset synchronizers beside their pins (specification, sections
+10.3, 10.4 and 10.6), and is the one released. ``make views-grade
+BLOCK=ddmc6_140m`` builds the hand-off folder ``build/ddmc6_140m-eco/views``
+with GDS, LEF, Liberty at three corners (one session a corner), netlist,
+SPEF, the stand-alone constraints of both modes at every corner, the sign-off
+report and the closing ECO's change report. The integration notes of the
+derivative give what the chip sees as changed and unchanged (section 7).
 
 2 Sign-off
 ----------
@@ -326,10 +329,10 @@ unchanged (section 7).
 ==========================  ==================================
 Run                         ``ddmc6_140m``
 ==========================  ==================================
-whole sign-off, recorded    SIGNOFF PASS, 30 checks, run r19
-release run (--release)     SIGNOFF PASS, 31 checks, run r20
-own checks                  all but two pass (clock report, noise), run r19
-proof of the final netlist  4,159 of 4,159 points, run r19
+whole sign-off, recorded    SIGNOFF PASS, 30 checks, run r22
+release run (--release)     SIGNOFF PASS, 31 checks, run r24
+own checks                  all but the noise check pass, run r22
+proof of the final netlist  4,159 of 4,159 points, run r22
 ==========================  ==================================
 
 The grade's configuration includes its locked limits and nothing else of the
@@ -340,49 +343,48 @@ rebuilt byte-equal to run r13's in the same run.
 3 Review items
 --------------
 
-- S1: every macro clock leads its capture registers by 0.777 to 0.941 ns at the
-  slow corner as the read path's setup sees it, with at least 0.251 ns
-  of setup slack on the read paths; the clock report gives the leads at the
-  typical and fast corners too.
+- S1: every macro clock leads its capture registers by 0.791 to 0.892 ns at
+  the slow corner as the read path's setup sees it, with at least 0.255 ns
+  of setup slack on the read paths; at the typical and fast corners the
+  leads are 0.383 to 0.587 ns and 0.206 to 0.411 ns.
 - S2 and H3: the clock nets above the leaves take three times the least
   spacing from the clock tree step, and the quiet trees' upper nets three
   times the spacing from the routing step, the nets near the roots twice as
-  wide; the routing rule check passed on 941 nets (H4).
+  wide; the core reset tree's top net is split by repeaters. The routing
+  rule check passed on 990 nets (H4).
 - S3: die width, height and area goals and the frozen pins passed.
-- S4: utilization 54.7% against the ceiling of 56%.
+- S4: utilization 54.8% against the ceiling of 56%.
 - S5: the tracker's advance adds over two cycles; the window latency is 10
   cycles, with 1.0 bins per channel per cycle and none lost, on the locked
   testbench at 7.142 ns.
-- H1 and H2: the noise limit is 0.33 over every MOS corner. The grade's
-  worst net is over it (next section).
+- H1 and H2: the noise limit is 0.33 over every MOS corner. Two of the
+  grade's clock nets are over it (next section).
+- H5: open until run r23, ``make signoff-si`` from an empty ``build/`` on
+  commit d3f53a0, has a record.
 
 4 Open items
 ------------
 
-``signoff/pending`` lists three items of the project's own:
+``signoff/pending`` lists the items of the project's own that stay open:
 
-- The clock report finds lane 4's half 0 leading its capture registers by
-  0.941 ns at the slow corner, 0.041 ns over the planned window, on its own
-  extraction; the routing stage read 0.884 ns on the router's. Its read path
-  keeps 0.536 ns of setup slack, and the paths into that macro, which have
-  2.5 ns and more to spare, lose the same 0.041 ns.
+- The noise check finds two of 3,474 quiet nets over 0.33 of the supply, both
+  clock nets, at the fast corner on the router's extraction; the sign-off's
+  extraction gives them no coupling. ``clknet_2_0_0_clk_core`` reads 0.393: it
+  is a second-level net on which the lead plan hung three east macro clock
+  drivers, and it runs 3.5 mm. ``clknet_7_29_0_clk_core`` reads 0.340, a
+  1.3 mm net whose loads stand on both sides of the east macro rows. Neither
+  was simulated in transient. No change aimed at them: shorter feeds, or
+  repeaters on long clock nets, move the macro clock leads, which are now all
+  in their window. The core reset tree's top net of the first build (0.339)
+  is cured; its tree's worst net reads 0.271. The grade is therefore not
+  signed off as a whole.
+- ``rst_dl_n``'s synchronizer was placed beside its pin, but the clock tree
+  step moved it about 200 um away, for a cause not found, and repair hung
+  five buffers on its port segment. ``rst_core_n``'s synchronizer stands
+  beside its pin, and ``scan_en`` drives its trunk from its pin. The tree
+  report gives the port-to-leaf figures: 2.821, 1.982 and 2.569 ns.
+- Review item H5 until run r23's record lands.
 
-- The noise check finds one of 3,391 quiet nets over 0.33 of the supply: the
-  core reset tree's top net at 0.339 at the fast corner, on the router's
-  extraction; the sign-off's extraction gives it no coupling. Transient
-  simulation of the net on the same extraction peaks at 0.240, and no
-  receiving stage moves. Three attempts at the cause missed: three times the
-  spacing (0.381), twice the width as well (0.326 to 0.339 from one layout to
-  the next), and three times the width with wide long clock nets (0.357),
-  because the couplings left run across layers and grow with the width as
-  the resistance falls. The cure left is repeaters that split the net. The
-  grade is therefore not signed off as a whole.
-- Review item H5 (release 1.1.1's clean run on the final commit), listed in
-  release 1.1.1's notes.
-
-The port segments of ``rst_core_n``, ``rst_dl_n`` and ``scan_en`` are not yet
-planned with the pins: the tree report gives their port-to-leaf figures
-(2.554, 2.072 and 2.281 ns from rst_core_n, rst_dl_n and scan_en), and the repair step's buffers stand on them as in release 1.1.
 No supply shields are drawn, because the router has no command for them. The
 limits of release 1.1 stand: no DRC density rules, one nominal extraction for
 both SPEF files of the views, IR drop with the TopMetal1 stripes held at the

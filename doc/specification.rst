@@ -508,15 +508,15 @@ of the first stage that the pin drives, over every state of the stage's other
 inputs, and the table and its generator are kept with the check. The least
 margin of each corner is given below.
 
-==========  =============  ============  =============  ============
+==========  =============  =============  =============  =============
 Models      1.08 V, -40 C  1.08 V, 125 C  1.32 V, -40 C  1.32 V, 125 C
-==========  =============  ============  =============  ============
-tt          0.432          0.401         0.420          0.392
-ss          0.452          0.418         0.435          0.409
-ff          0.416          0.377         0.406          0.366
-sf          0.403          0.365         0.397          0.362
-fs          0.414          0.380         0.402          0.368
-==========  =============  ============  =============  ============
+==========  =============  =============  =============  =============
+tt          0.432          0.401          0.420          0.392
+ss          0.452          0.418          0.435          0.409
+ff          0.416          0.377          0.406          0.366
+sf          0.403          0.365          0.397          0.362
+fs          0.414          0.380          0.402          0.368
+==========  =============  =============  =============  =============
 
 The least margin is 0.362 of the supply, set by the reset pin of
 ``sg13g2_sdfrbpq`` held high in the sf corner at 1.32 V and 125 C. The hot
@@ -776,8 +776,9 @@ repeaters: a branch of it longer than 700 um from the root buffer to its
 load gets a repeater half way, so that the net is held through its own
 driver and at most about 700 um of wire. One repeater a branch keeps the tree
 within its 8 stages (section 9.3); repeaters every 400 um on every upper
-net of all three trees, tried first, brought the top net to 0.275 but the
-trees to 10 to 12 stages. Repair can move a leaf's loads apart after the tree is built (one reset
+net of all three trees, tried first, brought the core reset tree's worst net
+to 0.275 but the trees to 10 to 13 stages. In run r22 the core reset tree's
+worst net reads 0.271. Repair can move a leaf's loads apart after the tree is built (one reset
 leaf spread over 460 um), so a leaf wider than 250 um takes the spacing
 rule too. The router has no command for supply shields, so spacing stands
 alone. The routing rule check measures every net under a rule against its
@@ -799,17 +800,24 @@ expected growth, and the grade's netlist 53.7%.
 ------------------------
 
 Each reset synchronizer, its two stages and its test bypass, is placed in
-the row next to its port's pin before global placement and held there, so
-that the asynchronous port segment is the port's input buffer and a few
-microns of wire, and the synchronized net carries the distance through the
-tree's trunk. ``rst_core_n``'s pin lies in the clock trunk's channel between
-two macro columns, whose rows are blocked, so its synchronizer stands at the
-channel's edge, 24 um from the pin. In run r19 the synchronizers stood where
-placement put them, up to 600 um from their pins and with their two stages
-600 um apart, and repair had built the port segments: four cells on
-``rst_core_n`` and eight on ``rst_dl_n``. ``scan_en`` drives its tree's trunk
-from its pin. The tree report gives each tree's figures from its root and
-from its port.
+the row next to its port's pin before global placement, held there through
+global placement and put back there before the placement step's last
+legalization, so that the asynchronous port segment is the port's input
+buffer and a few microns of wire, and the synchronized net carries the
+distance through the tree's trunk. ``rst_core_n``'s pin lies in the clock
+trunk's channel between two macro columns, whose rows are blocked, so its
+synchronizer stands at the channel's edge, 24 to 63 um from the pin. In run
+r19 the synchronizers stood where placement put them, up to 600 um from
+their pins and with their two stages 600 um apart, and repair had built the
+port segments: four cells on ``rst_core_n`` and eight on ``rst_dl_n``.
+``scan_en`` drives its tree's trunk from its pin. The tree report gives each
+tree's figures from its root and from its port.
+
+In run r22 ``rst_core_n``'s port segment is its input buffer and one hold
+delay cell. ``rst_dl_n``'s synchronizer left its pin in the clock tree step,
+which moved it about 200 um into the crowded corner east of the south-east
+macro, and repair hung five buffers on its port segment; the cause was not
+found, and this part of the plan is not met.
 
 10.7 Power
 ----------

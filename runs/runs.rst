@@ -34,6 +34,9 @@ r17    noise transient and margin tables   analysis   n/a       n/a       n/a   
 r18    140 MHz grade, first whole run      sign-off   +0.236    0         +0.083    398 adj.  0    1,096,001
 r19    140 MHz grade, clean run            sign-off   +0.257    0         +0.082    369 adj.  0    1,097,888
 r20    140 MHz grade, release run          release    +0.257    0         +0.082    369 adj.  0    1,097,888
+r21    ddmc6 noise cure, base (stopped)    sign-off   +1.019    0         +0.022    0         0    1,039,194
+r22    140 MHz grade, second clean run     sign-off   +0.163    0         +0.068    407 adj.  0    1,102,081
+r24    140 MHz grade, release run          release    +0.163    0         +0.068    407 adj.  0    1,102,081
 =====  ==================================  =========  ========  ========  ========  ========  ===  ==============
 
 The synthesis slack of r01 is the synthesis tool's own layout estimate for
@@ -91,3 +94,19 @@ missing (``r19-grade-clean.rst``). Their overflow is the global router's count o
 gcell edges over the capacity that the layer adjustments leave; every
 such edge still had free tracks, and the detailed routes ended clean. Run r20 is the ``--release`` run of the
 grade on the layout of r19.
+
+Run r21 was ``make signoff-si`` from an empty ``build/`` on commit b14c411,
+for review item H5. It rebuilt release 1.1's layouts byte-equal to r13's,
+gave SIGNOFF PASS for the base revision of release 1.1.1 (``ddmc6_si``, 31
+checks, its figures equal to r15's), and passed that revision's floorplan,
+clock, hold share, tree and noise checks (0.40 method) with every bad case
+failing. It was stopped by hand in the flight revision's DRC, so that the
+grade's second clean run could take the machine, and does not answer H5.
+
+Run r22 is the grade's second clean run, ``make record-140m`` from an empty
+``build/`` on commit d3f53a0, SIGNOFF PASS (30 checks) and recorded in
+``signoff.csv`` in place of r19's row; every own check but the noise check
+passed (``r22-grade-second-clean.rst``). Run r24 is the ``--release`` run of
+the grade on the layout of r22 (SIGNOFF PASS, 31 checks). Run r23, ``make
+signoff-si`` from an empty ``build/`` on commit d3f53a0 for review item H5,
+gets its row and record when it ends.
