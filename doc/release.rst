@@ -379,8 +379,9 @@ rebuilt byte-equal to run r13's in the same run.
   is cured; its tree's worst net reads 0.271. The grade is therefore not
   signed off as a whole.
 - ``rst_dl_n``'s synchronizer was placed beside its pin, but the clock tree
-  step moved it about 200 um away, for a cause not found, and repair hung
-  five buffers on its port segment. ``rst_core_n``'s synchronizer stands
+  step moved it about 380 um away, most likely by its timing repair, which
+  moves cells along late paths, and repair hung five buffers on its port
+  segment. ``rst_core_n``'s synchronizer stands
   beside its pin, and ``scan_en`` drives its trunk from its pin. The tree
   report gives the port-to-leaf figures: 2.821, 1.982 and 2.569 ns.
 - Review item H5 until run r23's record lands.

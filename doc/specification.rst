@@ -815,9 +815,10 @@ tree's figures from its root and from its port.
 
 In run r22 ``rst_core_n``'s port segment is its input buffer and one hold
 delay cell. ``rst_dl_n``'s synchronizer left its pin in the clock tree step,
-which moved it about 200 um into the crowded corner east of the south-east
-macro, and repair hung five buffers on its port segment; the cause was not
-found, and this part of the plan is not met.
+which moved it about 380 um into the crowded corner east of the south-east
+macro, most likely by its timing repair, which moves cells along late paths;
+repair hung five buffers on its port segment, and this part of the plan is
+not met.
 
 10.7 Power
 ----------

@@ -110,9 +110,11 @@ clock trunk's channel, 24 to 63 um from its pin, and its port segment is the
 port buffer and one hold delay cell (2.821 ns from the port to the farthest
 reset pin, against 2.554 ns in r19, since the trunk now starts at the pin).
 ``rst_dl_n``'s synchronizer stood beside its pin at the end of placement,
-but the clock tree step moved it about 200 um into the crowded corner east
-of the south-east macro, for a reason not found in this run's time, and
-repair hung five buffers on its port segment (1.982 ns from the port to the
+but in the clock tree step its two flops and bypass moved about 380 um
+(Manhattan) into the crowded corner east of the south-east macro, the only
+flops that moved that far in that step. The step's timing repair moves cells
+along late paths, and is the likely mover; a run without those moves was not
+made. Repair hung five buffers on its port segment (1.982 ns from the port to the
 farthest reset pin). This part of the plan is not met and is listed open.
 ``scan_en`` drives its trunk from its pin (2.569 ns).
 
@@ -142,8 +144,10 @@ the sign-off's timing and transition groups and the own checks, without DRC:
   core reset tree's worst net to 0.275 but made the trees 10 to 13 stages
   deep, over the tree report's 8.
 - With the synchronizers' places first held only through global
-  placement, legalization moved ``rst_dl_n``'s 200 um away; a flow that
-  then kept them from repair and moved their tie cells beside them gave a
+  placement, ``rst_dl_n``'s ended the placement step about 200 um from its
+  pin, which the placement step now mends by putting them back before its
+  last legalization. A flow that also kept them from repair and moved their
+  tie cells beside them gave a
   layout whose sign-off failed transition on a packer net (1.033 ns) with
   setup at +0.004 ns, so that step was left out.
 - Feed moves in the closing ECO's rounds rerouted upper clock nets and
