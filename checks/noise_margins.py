@@ -24,7 +24,7 @@ STEP      = 0.001
 
 PINS = """
 sg13g2_buf_1/A sg13g2_buf_2/A sg13g2_buf_4/A sg13g2_buf_8/A sg13g2_buf_16/A
-sg13g2_dlygate4sd1_1/A sg13g2_dlygate4sd2_1/A sg13g2_and2_1/B sg13g2_mux2_1/A1
+sg13g2_dlygate4sd1_1/A sg13g2_dlygate4sd2_1/A sg13g2_dlygate4sd3_1/A sg13g2_and2_1/B sg13g2_mux2_1/A1
 sg13g2_nand2_1/B sg13g2_nand2b_1/B sg13g2_o21ai_1/B1
 sg13g2_sdfrbpq_1/RESET_B sg13g2_sdfrbpq_1/SCE sg13g2_sdfrbpq_1/CLK
 sg13g2_sdfrbpq_2/RESET_B sg13g2_sdfrbpq_2/SCE sg13g2_sdfrbpq_2/CLK

@@ -373,9 +373,15 @@ rebuilt byte-equal to run r13's in the same run.
   is a second-level net on which the lead plan hung three east macro clock
   drivers, and it runs 3.5 mm. ``clknet_7_29_0_clk_core`` reads 0.340, a
   1.3 mm net whose loads stand on both sides of the east macro rows. Neither
-  was simulated in transient. No change aimed at them: shorter feeds, or
-  repeaters on long clock nets, move the macro clock leads, which are now all
-  in their window. The core reset tree's top net of the first build (0.339)
+  was simulated in transient. No change of the release aimed at them:
+  shorter feeds, or repeaters on long clock nets, move the macro clock
+  leads, which are now all in their window. On a development layout twice
+  the width on the clock nets spanning over 600 um brought every quiet net
+  under the limit, but four leads fell to 0.63 to 0.69 ns and hold to
+  -0.023 ns. The check in r22 also lacked the margin of a receiving pin
+  (``sg13g2_dlygate4sd3_1/A``) that the closing ECO's drivers bring onto the
+  clock nets; the table now has it, and the check rerun with it on r22's
+  layout finds the same two nets. The core reset tree's top net of the first build (0.339)
   is cured; its tree's worst net reads 0.271. The grade is therefore not
   signed off as a whole.
 - ``rst_dl_n``'s synchronizer was placed beside its pin, but the clock tree

@@ -74,8 +74,9 @@ tree report                 core reset 8 stages, 2.061 ns; downlink reset   pass
                             ports 2.821, 1.982 and 2.569 ns; bad cases
                             failed
 noise                       2 of 3,474 nets over 0.33: two clock nets,      FAIL
-                            0.393 and 0.340 (router's extraction); bad
-                            cases failed
+                            0.393 and 0.340 (router's extraction), and
+                            no margin for one receiving pin (since
+                            added); bad cases failed
 routing rule                990 nets under rules, least margin 0.000 um;    pass
                             six bad copies failed
 equivalence                 4,159 of 4,159 points proved                    pass
@@ -98,6 +99,14 @@ clock nets on the router's extraction, with no coupling on the sign-off's:
   it runs 3.5 mm across the die.
 - ``clknet_7_29_0_clk_core`` at 0.340 (0.74 kohm, 156 fF), a 1.3 mm net
   whose loads stand on both sides of the east macro rows.
+
+The check failed on a second count too: its margin table had no row for
+``sg13g2_dlygate4sd3_1/A``, which the closing ECO's delay-cell drivers brought
+onto the clock nets as a receiving pin. The table now has that pin's twenty
+corners (least 0.368, at fs, 1.32 V, 125 C, above the 0.362 that sets the
+limit), and the check rerun with it on r22's layout and sign-off SPEF finds
+no missing margin and the same two nets over
+(``excerpts/r22-ddmc6_140m-noise-rerun.txt``).
 
 In r19 the worst clock net read 0.307. The clock nets are as long as the
 tree and the lead plan make them, and their figure moves with each layout;
