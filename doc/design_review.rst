@@ -431,6 +431,9 @@ A review of release 1.1.1 found H1 to H5, and a review of the plan for the
        rail drop and what is not measured. Release 1.1.1 measured again at
        0.33: 3 nets over on the base revision (worst 0.367) and 7 on the
        flight revision (worst 0.396), listed open in its release notes.
+       Run r22's check found a receiving pin with no margin
+       (``sg13g2_dlygate4sd3_1/A``, a macro clock driver of the closing ECO);
+       the table now has it, at 0.368 or more.
      - margin table and noise check of release 1.1.1 (run r17) and of the
        speed grade (runs r19 and r22)
    * - H3
