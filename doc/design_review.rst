@@ -464,10 +464,11 @@ A review of release 1.1.1 found H1 to H5, and a review of the plan for the
        no commit has given one run of ``make record-si`` from an empty build
        to exit 0.
      - minor
-     - The manifest was fixed in release 1.1.1. The run of ``make
-       signoff-si`` from an empty build on a later commit is listed in the
-       release notes with its outcome.
-     - release notes of release 1.1.1
+     - The manifest was fixed in release 1.1.1. Run r23, ``make
+       signoff-si`` from an empty build on commit d3f53a0, ended with exit
+       0: release 1.1's layouts byte-equal to r13's, release 1.1.1's to
+       r15's, SIGNOFF PASS for both revisions and every own check passing.
+     - run r23 and the release notes of release 1.1.1
    * - S1
      - At 7.142 ns the read path is -0.16 ns before any lead, and wire and
        setup take about 0.32 ns more. Release 1.1's nominal leads of 0.34 to

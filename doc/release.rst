@@ -288,11 +288,12 @@ sign-off or stated as limits.
   that net is 0.215 (base) and 0.225 (flight).
 - Review item H5 asks for one run of ``make record-si``, or the same target
   without recording, from an empty ``build/`` on the final commit to exit 0.
-  It was not run in the time of release 1.2, whose clean and release runs
-  took the machine's turn for whole sign-offs. Release 1.1's layouts were
-  rebuilt from empty folders and matched run r13's hashes on commit 0b9874c
-  and again in run r19 (``make si-released``), and release 1.0's on commit
-  0b9874c. The item stays open.
+  Run r23, ``make signoff-si`` from an empty ``build/`` on commit d3f53a0,
+  ended with exit 0: release 1.1's layouts matched run r13's hashes, release
+  1.1.1's final DEF and netlist equal run r15's, both revisions gave SIGNOFF
+  PASS (31 checks each) and every own check passed. A first attempt on
+  commit b14c411 (run r21) was stopped by hand after the base revision's
+  SIGNOFF PASS to free the machine. The item is closed.
 - Release 1.1's base layout (and so release 1.1.1's) holds 12 leaf clock
   buffers with no load: their only loads were the macros' clock pins before
   each macro got a driver of its own, which the clock tree step left in
@@ -359,8 +360,8 @@ rebuilt byte-equal to run r13's in the same run.
   testbench at 7.142 ns.
 - H1 and H2: the noise limit is 0.33 over every MOS corner. Two of the
   grade's clock nets are over it (next section).
-- H5: open until run r23, ``make signoff-si`` from an empty ``build/`` on
-  commit d3f53a0, has a record.
+- H5: run r23, ``make signoff-si`` from an empty ``build/`` on commit
+  d3f53a0, ended with exit 0 (release 1.1.1's notes).
 
 4 Open items
 ------------
@@ -381,16 +382,15 @@ rebuilt byte-equal to run r13's in the same run.
   -0.023 ns. The check in r22 also lacked the margin of a receiving pin
   (``sg13g2_dlygate4sd3_1/A``) that the closing ECO's drivers bring onto the
   clock nets; the table now has it, and the check rerun with it on r22's
-  layout finds the same two nets. The core reset tree's top net of the first build (0.339)
-  is cured; its tree's worst net reads 0.271. The grade is therefore not
-  signed off as a whole.
+  layout finds the same two nets. The core reset tree's top net of the
+  first build (0.339) is cured; its tree's worst net reads 0.271. The grade
+  is therefore not signed off as a whole.
 - ``rst_dl_n``'s synchronizer was placed beside its pin, but the clock tree
   step moved it about 380 um away, most likely by its timing repair, which
   moves cells along late paths, and repair hung five buffers on its port
-  segment. ``rst_core_n``'s synchronizer stands
-  beside its pin, and ``scan_en`` drives its trunk from its pin. The tree
+  segment. ``rst_core_n``'s synchronizer stands beside its pin, and
+  ``scan_en`` drives its trunk from its pin. The tree
   report gives the port-to-leaf figures: 2.821, 1.982 and 2.569 ns.
-- Review item H5 until run r23's record lands.
 
 No supply shields are drawn, because the router has no command for them. The
 limits of release 1.1 stand: no DRC density rules, one nominal extraction for

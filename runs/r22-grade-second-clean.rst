@@ -170,6 +170,6 @@ the sign-off's timing and transition groups and the own checks, without DRC:
 
 The DRC deck's density rules were not run, as for every release. The noise
 check's two clock nets and ``rst_dl_n``'s port segment stand in
-``signoff/pending``. Review item H5 is left to run r23, ``make signoff-si``
-from an empty ``build/`` on the same commit, and stays in ``signoff/pending``
-until that run has a record.
+``signoff/pending``. Review item H5 was left to run r23, ``make signoff-si``
+from an empty ``build/`` on the same commit, which ended with exit 0
+(``r23-si-final-commit.rst``).

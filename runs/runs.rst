@@ -36,6 +36,8 @@ r19    140 MHz grade, clean run            sign-off   +0.257    0         +0.082
 r20    140 MHz grade, release run          release    +0.257    0         +0.082    369 adj.  0    1,097,888
 r21    ddmc6 noise cure, base (stopped)    sign-off   +1.019    0         +0.022    0         0    1,039,194
 r22    140 MHz grade, second clean run     sign-off   +0.163    0         +0.068    407 adj.  0    1,102,081
+r23    ddmc6 noise cure, base              sign-off   +1.019    0         +0.022    0         0    1,039,194
+r23    ddmc6 noise cure, flight            sign-off   +1.054    0         +0.073    0         0    1,043,206
 r24    140 MHz grade, release run          release    +0.163    0         +0.068    407 adj.  0    1,102,081
 =====  ==================================  =========  ========  ========  ========  ========  ===  ==============
 
@@ -107,6 +109,8 @@ Run r22 is the grade's second clean run, ``make record-140m`` from an empty
 ``build/`` on commit d3f53a0, SIGNOFF PASS (30 checks) and recorded in
 ``signoff.csv`` in place of r19's row; every own check but the noise check
 passed (``r22-grade-second-clean.rst``). Run r24 is the ``--release`` run of
-the grade on the layout of r22 (SIGNOFF PASS, 31 checks). Run r23, ``make
-signoff-si`` from an empty ``build/`` on commit d3f53a0 for review item H5,
-gets its row and record when it ends.
+the grade on the layout of r22 (SIGNOFF PASS, 31 checks). Run r23 was ``make
+signoff-si`` from an empty ``build/`` on commit d3f53a0 for review item H5:
+exit 0, release 1.1's layouts byte-equal to r13's, release 1.1.1's to r15's,
+both noise revisions SIGNOFF PASS (31 checks each) with every own check
+passing (``r23-si-final-commit.rst``).
