@@ -319,6 +319,11 @@ foreach net [$block getNets] {
     if {[llength $lib_pin] == 1} {
       set load_cap [expr {$load_cap + [get_property $lib_pin capacitance]}]
     }
+    # An antenna diode loads the net but has no stage behind its pin that
+    # a glitch could flip, so it is no receiving pin.
+    if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+      continue
+    }
     lappend receivers "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
   }
   set receivers [lsort -unique $receivers]
