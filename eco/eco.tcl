@@ -300,7 +300,11 @@ for {set round 1} {$round <= $eco_crowding_rounds} {incr round} {
   foreach inst [concat $strays $crowded] {
     set name [$inst getName]
     puts "ECO $name lies past the cap, put back at its base size and place"
-    $inst swapMaster [$db findMaster $base_master($name)]
+    # A cell that repair moved but did not resize keeps its master: the
+    # trees' cells that repair may not change (dont_touch) are among them.
+    if {[[$inst getMaster] getName] ne $base_master($name)} {
+      $inst swapMaster [$db findMaster $base_master($name)]
+    }
     lassign $base_location($name) x0 y0 orient0
     $inst setOrient $orient0
     $inst setLocation $x0 $y0
