@@ -417,9 +417,11 @@ A review of release 1.1.1 found H1 to H5, and a review of the plan for the
        router's extraction), and no receiving stage moves by more than 0.011
        of the supply. The router's figure is made on an extraction without
        coupling capacitors and stays at 0.67 on every layout, so it does not
-       measure coupling; it is not used against the limit.
+       measure coupling; it is not used against the limit. The grade's two
+       clock nets over the limit in run r22 (0.393 and 0.340) simulate at
+       0.286 and 0.179, both levels held, at every MOS corner (run r25).
      - correlation table in the specification's coupling noise section,
-       run r17
+       runs r17 and r25
    * - H2
      - The limit of 0.40 sits on the least margin of 0.406 at the slow and
        fast corners and leaves out the skewed corners, whose margins run
@@ -446,8 +448,15 @@ A review of release 1.1.1 found H1 to H5, and a review of the plan for the
        has no command for supply shields, so none are drawn. In run r19 the
        worst clock net read 0.307 of the supply (limit 0.33); in run r22 two
        clock nets read 0.393 and 0.340, both long upper nets, the first a
-       feed of three east macro clock drivers. They are listed open.
-     - noise check, tree and clock reports of runs r19 and r22
+       feed of three east macro clock drivers. They are listed open. In
+       transient their peaks are 0.286 and 0.179 and no stage moves (run
+       r25). Five cures were tried in run r25 (wider rules after routing,
+       repeaters in the clock tree step, after routing, and after the lead
+       plan); each left macro clock leads outside their window, and the one
+       that met timing and noise (repeaters after routing) left three at
+       0.684 to 0.716 ns.
+     - noise check, tree and clock reports of runs r19 and r22; trials and
+       transient runs of run r25
    * - H4
      - Nothing checks that a net under a rule keeps its rule's spacing; the
        sign-off's routing check holds it to the LEF spacing only.

@@ -373,13 +373,17 @@ rebuilt byte-equal to run r13's in the same run.
   extraction gives them no coupling. ``clknet_2_0_0_clk_core`` reads 0.393: it
   is a second-level net on which the lead plan hung three east macro clock
   drivers, and it runs 3.5 mm. ``clknet_7_29_0_clk_core`` reads 0.340, a
-  1.3 mm net whose loads stand on both sides of the east macro rows. Neither
-  was simulated in transient. No change of the release aimed at them:
+  1.3 mm net whose loads stand on both sides of the east macro rows. In
+  transient on the router's extraction they peak at 0.286 and 0.179, and no
+  receiving stage moves (run r25). No change of the release aimed at them:
   shorter feeds, or repeaters on long clock nets, move the macro clock
   leads, which are now all in their window. On a development layout twice
   the width on the clock nets spanning over 600 um brought every quiet net
   under the limit, but four leads fell to 0.63 to 0.69 ns and hold to
-  -0.023 ns. The check in r22 also lacked the margin of a receiving pin
+  -0.023 ns. Run r25 tried five more cures on r22's layout. The best, a
+  repeater on each of the two nets after routing, met timing and brought
+  every quiet net under the limit (worst 0.319), but left three leads at
+  0.684 to 0.716 ns; the others failed timing or moved the noise elsewhere. The check in r22 also lacked the margin of a receiving pin
   (``sg13g2_dlygate4sd3_1/A``) that the closing ECO's drivers bring onto the
   clock nets; the table now has it, and the check rerun with it on r22's
   layout finds the same two nets. The core reset tree's top net of the
@@ -388,7 +392,9 @@ rebuilt byte-equal to run r13's in the same run.
 - ``rst_dl_n``'s synchronizer was placed beside its pin, but the clock tree
   step moved it about 380 um away, most likely by its timing repair, which
   moves cells along late paths, and repair hung five buffers on its port
-  segment. ``rst_core_n``'s synchronizer stands beside its pin, and
+  segment. Locking it there, or putting it back after the clock tree step,
+  changed every later stage, and the closing ECO's route then left shorts in
+  that corner (run r25). ``rst_core_n``'s synchronizer stands beside its pin, and
   ``scan_en`` drives its trunk from its pin. The tree
   report gives the port-to-leaf figures: 2.821, 1.982 and 2.569 ns.
 

@@ -610,7 +610,14 @@ Net                                Layout        RC source  Simulated  Width  St
 ``clknet_2_1_0_clk_dl``            1.1 flight    router     0.172      103    0.346       -
 ``clknet_2_1_0_clk_dl``            1.1.1 flight  sign-off   0.040      148    0.089       -
 ``clknet_2_1_0_clk_dl``            1.1.1 flight  router     0.172      103    0.345       -
+``clknet_2_0_0_clk_core``          1.2 (r22)     sign-off   0.000      -      0.000       -
+``clknet_2_0_0_clk_core``          1.2 (r22)     router     0.286      242    0.393       -
+``clknet_7_29_0_clk_core``         1.2 (r22)     sign-off   0.000      -      0.000       -
+``clknet_7_29_0_clk_core``         1.2 (r22)     router     0.179      148    0.340       -
 =================================  ============  =========  =========  =====  ==========  ======
+
+The rows of release 1.2 come from run r25, on run r22's layout, with both
+levels held; their worst cases are at the fast corner, held high.
 
 The simulated peak stays below the check's estimate on every net and both
 extractions, by 0.01 to 0.02 of the supply on the sign-off's couplings and by
@@ -784,6 +791,24 @@ rule too. The router has no command for supply shields, so spacing stands
 alone. The routing rule check measures every net under a rule against its
 rule's spacing outside the taper at pins.
 
+Run r22 left two clock nets over the limit on the router's extraction:
+``clknet_2_0_0_clk_core`` (0.393), a second-level net on which the lead plan
+hung three east macro clock drivers, and ``clknet_7_29_0_clk_core`` (0.340),
+routed round an east macro. Simulated in transient on that extraction (run
+r25), their peaks are 0.286 and 0.179 of the supply, and no receiving stage
+moves. Five cures were tried on r22's layout (run r25). A wider rule on the
+routed nets, twice the width or five times the spacing, brought them under
+the limit but made them slower through detours, so two or three macro clock
+leads fell to 0.44 to 0.63 ns and hold failed. Repeaters on every long clock
+net in the clock tree step moved the noise onto the repeaters' nets. A
+repeater after routing on each of the two nets brought every quiet net under
+the limit with timing met, but three leads stood at 0.684 to 0.716 ns:
+unloaded, the second-level net made a quarter of the tree 0.18 ns earlier,
+and the closing ECO only resizes the drivers. Repeaters added in the clock
+tree step after the lead plan cost eight leads 0.12 to 0.45 ns. A cure needs
+the lead plan to choose the feed, the repeater and the driver together; the
+two nets stay open.
+
 10.5 Floorplan and utilization
 ------------------------------
 
@@ -818,7 +843,12 @@ delay cell. ``rst_dl_n``'s synchronizer left its pin in the clock tree step,
 which moved it about 380 um into the crowded corner east of the south-east
 macro, most likely by its timing repair, which moves cells along late paths;
 repair hung five buffers on its port segment, and this part of the plan is
-not met.
+not met. Run r25 tried two ways to keep it at its pin: locked from placement
+on, and put back at the end of the clock tree step. Both kept it there, but
+each changed every later stage: the first lost the port's input buffer and
+missed hold by 0.020 ns, and with those mended, the closing ECO's route left
+shorts on Metal1 among the output buffers and scan output gates of that
+corner, in both ways.
 
 10.7 Power
 ----------

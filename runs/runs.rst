@@ -39,6 +39,8 @@ r22    140 MHz grade, second clean run     sign-off   +0.163    0         +0.068
 r23    ddmc6 noise cure, base              sign-off   +1.019    0         +0.022    0         0    1,039,194
 r23    ddmc6 noise cure, flight            sign-off   +1.054    0         +0.073    0         0    1,043,206
 r24    140 MHz grade, release run          release    +0.163    0         +0.068    407 adj.  0    1,102,081
+r25    grade noise, port segment trials    trials     n/a       n/a       n/a       n/a       n/a  n/a
+r27    grade layouts rebuilt, 792cbcb      layout     n/a       n/a       n/a       n/a       n/a  n/a
 =====  ==================================  =========  ========  ========  ========  ========  ===  ==============
 
 The synthesis slack of r01 is the synthesis tool's own layout estimate for
@@ -114,3 +116,15 @@ signoff-si`` from an empty ``build/`` on commit d3f53a0 for review item H5:
 exit 0, release 1.1's layouts byte-equal to r13's, release 1.1.1's to r15's,
 both noise revisions SIGNOFF PASS (31 checks each) with every own check
 passing (``r23-si-final-commit.rst``).
+
+Run r25 holds the trials on r22's layout against the two open items: the
+transient simulation of the two clock nets over the noise limit, five noise
+cures and seven trials of two ways to keep ``rst_dl_n``'s synchronizer at
+its pin, each
+judged with ``--only slack,electrical`` and the own checks. None is in the
+flow, and each change is kept as a patch in ``r25-trials/``
+(``r25-grade-trials.rst``). Run r27 rebuilt the grade's layouts from an empty
+``build/`` on commit 792cbcb (``make eco-gds BLOCK=ddmc6_140m``): the base and
+final DEF and netlists are byte-equal to r22's, and the final GDS differs from
+r22's only in the dates of its library and cell records, so r22's and r24's
+sign-offs hold for that commit.
