@@ -477,7 +477,10 @@ A review of release 1.1.1 found H1 to H5, and a review of the plan for the
        signoff-si`` from an empty build on commit d3f53a0, ended with exit
        0: release 1.1's layouts byte-equal to r13's, release 1.1.1's to
        r15's, SIGNOFF PASS for both revisions and every own check passing.
-     - run r23 and the release notes of release 1.1.1
+       Two later fixes touch files that release 1.1.1's build reads, so run
+       r26 did the same on commit 792cbcb, again with exit 0 and the same
+       layouts and figures.
+     - runs r23 and r26 and the release notes of release 1.1.1
    * - S1
      - At 7.142 ns the read path is -0.16 ns before any lead, and wire and
        setup take about 0.32 ns more. Release 1.1's nominal leads of 0.34 to

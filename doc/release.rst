@@ -293,7 +293,10 @@ sign-off or stated as limits.
   1.1.1's final DEF and netlist equal run r15's, both revisions gave SIGNOFF
   PASS (31 checks each) and every own check passed. A first attempt on
   commit b14c411 (run r21) was stopped by hand after the base revision's
-  SIGNOFF PASS to free the machine. The item is closed.
+  SIGNOFF PASS to free the machine. Two later fixes (commits 56a2e33 and
+  792cbcb) change files that this release's build reads, so run r26 repeated
+  the target on commit 792cbcb: exit 0, with the same layouts, verdicts and
+  figures. The item is closed.
 - Release 1.1's base layout (and so release 1.1.1's) holds 12 leaf clock
   buffers with no load: their only loads were the macros' clock pins before
   each macro got a driver of its own, which the clock tree step left in
@@ -360,8 +363,9 @@ rebuilt byte-equal to run r13's in the same run.
   testbench at 7.142 ns.
 - H1 and H2: the noise limit is 0.33 over every MOS corner. Two of the
   grade's clock nets are over it (next section).
-- H5: run r23, ``make signoff-si`` from an empty ``build/`` on commit
-  d3f53a0, ended with exit 0 (release 1.1.1's notes).
+- H5: runs r23 and r26, ``make signoff-si`` from an empty ``build/`` on
+  commits d3f53a0 and 792cbcb, ended with exit 0 (release 1.1.1's notes).
+  Run r27 rebuilt the grade's layouts byte-equal to r22's on commit 792cbcb.
 
 4 Open items
 ------------

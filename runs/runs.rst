@@ -40,6 +40,8 @@ r23    ddmc6 noise cure, base              sign-off   +1.019    0         +0.022
 r23    ddmc6 noise cure, flight            sign-off   +1.054    0         +0.073    0         0    1,043,206
 r24    140 MHz grade, release run          release    +0.163    0         +0.068    407 adj.  0    1,102,081
 r25    grade noise, port segment trials    trials     n/a       n/a       n/a       n/a       n/a  n/a
+r26    ddmc6 noise cure, base              sign-off   +1.019    0         +0.022    0         0    1,039,194
+r26    ddmc6 noise cure, flight            sign-off   +1.054    0         +0.073    0         0    1,043,206
 r27    grade layouts rebuilt, 792cbcb      layout     n/a       n/a       n/a       n/a       n/a  n/a
 =====  ==================================  =========  ========  ========  ========  ========  ===  ==============
 
@@ -127,4 +129,11 @@ flow, and each change is kept as a patch in ``r25-trials/``
 ``build/`` on commit 792cbcb (``make eco-gds BLOCK=ddmc6_140m``): the base and
 final DEF and netlists are byte-equal to r22's, and the final GDS differs from
 r22's only in the dates of its library and cell records, so r22's and r24's
-sign-offs hold for that commit.
+sign-offs hold for that commit. Run r26 was ``make signoff-si`` from an empty
+``build/`` on the same commit, for review item H5 once more, since 792cbcb
+and 56a2e33 change files that release 1.1.1's build reads: exit 0, release
+1.1's layouts byte-equal to r13's, release 1.1.1's to r15's, both noise
+revisions SIGNOFF PASS (31 checks each) with every own check passing
+(``r26-si-final-commit.rst``). The noise check of that commit on r22's
+layout and sign-off SPEF gives a report equal to r22's but for the layout's
+name in its first line.
