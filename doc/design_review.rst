@@ -450,11 +450,12 @@ A review of release 1.1.1 found H1 to H5, and a review of the plan for the
        clock nets read 0.393 and 0.340, both long upper nets, the first a
        feed of three east macro clock drivers. They are listed open. In
        transient their peaks are 0.286 and 0.179 and no stage moves (run
-       r25). Five cures were tried in run r25 (wider rules after routing,
+       r25). Seven cures were tried in run r25 (wider rules after routing,
        repeaters in the clock tree step, after routing, and after the lead
-       plan); each left macro clock leads outside their window, and the one
-       that met timing and noise (repeaters after routing) left three at
-       0.684 to 0.716 ns.
+       plan); each left macro clock leads outside their window. The nearest
+       (two repeaters in series after routing, the first fed from the
+       level above) met timing and noise and left three at 0.662 to
+       0.746 ns.
      - noise check, tree and clock reports of runs r19 and r22; trials and
        transient runs of run r25
    * - H4

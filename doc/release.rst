@@ -384,10 +384,11 @@ rebuilt byte-equal to run r13's in the same run.
   leads, which are now all in their window. On a development layout twice
   the width on the clock nets spanning over 600 um brought every quiet net
   under the limit, but four leads fell to 0.63 to 0.69 ns and hold to
-  -0.023 ns. Run r25 tried five more cures on r22's layout. The best, a
-  repeater on each of the two nets after routing, met timing and brought
-  every quiet net under the limit (worst 0.319), but left three leads at
-  0.684 to 0.716 ns; the others failed timing or moved the noise elsewhere. The check in r22 also lacked the margin of a receiving pin
+  -0.023 ns. Run r25 tried seven more cures on r22's layout. The nearest,
+  repeaters after routing that feed the far macro clock drivers from the
+  level above, met timing and brought every quiet net under the limit
+  (worst 0.321), but left three leads at 0.662 to 0.746 ns; the others
+  failed timing or moved the noise elsewhere. The check in r22 also lacked the margin of a receiving pin
   (``sg13g2_dlygate4sd3_1/A``) that the closing ECO's drivers bring onto the
   clock nets; the table now has it, and the check rerun with it on r22's
   layout finds the same two nets. The core reset tree's top net of the

@@ -796,7 +796,7 @@ Run r22 left two clock nets over the limit on the router's extraction:
 hung three east macro clock drivers, and ``clknet_7_29_0_clk_core`` (0.340),
 routed round an east macro. Simulated in transient on that extraction (run
 r25), their peaks are 0.286 and 0.179 of the supply, and no receiving stage
-moves. Five cures were tried on r22's layout (run r25). A wider rule on the
+moves. Seven cures were tried on r22's layout (run r25). A wider rule on the
 routed nets, twice the width or five times the spacing, brought them under
 the limit but made them slower through detours, so two or three macro clock
 leads fell to 0.44 to 0.63 ns and hold failed. Repeaters on every long clock
@@ -804,8 +804,10 @@ net in the clock tree step moved the noise onto the repeaters' nets. A
 repeater after routing on each of the two nets brought every quiet net under
 the limit with timing met, but three leads stood at 0.684 to 0.716 ns:
 unloaded, the second-level net made a quarter of the tree 0.18 ns earlier,
-and the closing ECO only resizes the drivers. Repeaters added in the clock
-tree step after the lead plan cost eight leads 0.12 to 0.45 ns. A cure needs
+and the closing ECO only resizes the drivers. Feeding that repeater through
+a second one from the level above brought two of those leads back, but
+three stayed at 0.662 to 0.746 ns. Repeaters added in the clock tree step
+after the lead plan cost eight leads 0.12 to 0.45 ns. A cure needs
 the lead plan to choose the feed, the repeater and the driver together; the
 two nets stay open.
 

@@ -94,13 +94,29 @@ driver then sized again (``feed-repeaters-cts.patch``). Nine drivers went
 behind four repeaters, and eight of them then led their capture registers
 by only 0.359 to 0.723 ns. The trial was stopped before routing.
 
+T6, T4 with the macro clock drivers' repeater fed in turn through a second
+repeater beside the second-level net's driver, from the first-level net,
+so that those macro clocks come earlier again
+(``clock-repeaters-two-stage.patch``,
+``excerpts/r25-t6-two-stage-repeaters.txt``). Every quiet net stayed under
+the limit (worst 0.321), slack and electrical passed (setup +0.239, hold
++0.020 ns), and the tree report and routing rule check passed. The lane 5
+leads came back to 0.752 and 0.746 ns, the second still 4 ps short, and the
+clock report found two more outside the window: 0.742 ns at lane 1's first
+half, whose driver hangs on the first-level net that the new repeater loads
+and which the ECO left at its slowest cell, and 0.662 ns at lane 4's first
+half, whose capture registers sit in the quarter that now runs earlier. T7, the
+same with the first repeater an ``sg13g2_buf_8``, left four outside (0.653
+to 0.743 ns), setup +0.135 and hold +0.004 ns.
+
 Cause. The leads of 0.75 to 0.9 ns need the macro clock drivers on second-
 and third-level nets, whose stubs run up to about 1 mm along the east macro
 column. On such a net the RC time is far above the neighbours' edges, so the
 static estimate approaches the net's coupling share (0.45 on the
 second-level net). A rule on the routed net makes it slower, a repeater
 added after the plan costs the leads that the plan had set, and a repeater
-that takes load off a tree net moves the registers behind it. A cure needs
+that takes load off a tree net moves the registers behind it. T6 came
+nearest: noise and timing met, three leads 4 to 88 ps short. A cure needs
 the lead plan to choose the feed, a repeater and the driver together, in the
 clock tree step, so that the repeater's delay and the tree it unloads are
 known to the plan. That is not built.

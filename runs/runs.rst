@@ -120,7 +120,7 @@ both noise revisions SIGNOFF PASS (31 checks each) with every own check
 passing (``r23-si-final-commit.rst``).
 
 Run r25 holds the trials on r22's layout against the two open items: the
-transient simulation of the two clock nets over the noise limit, five noise
+transient simulation of the two clock nets over the noise limit, seven noise
 cures and seven trials of two ways to keep ``rst_dl_n``'s synchronizer at
 its pin, each
 judged with ``--only slack,electrical`` and the own checks. None is in the
