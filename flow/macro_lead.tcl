@@ -98,7 +98,8 @@ proc net_load_count {net} {
 
 # Tree nets a macro's driver may hang on: those above its feed, and the
 # chain below it that leads towards the macro, each step to the child
-# net whose driver lies nearest
+# net whose driver lies nearest. Feed chains' nets are left out, but for
+# the driver's own feed.
 proc macro_feeds {inst feed} {
   global sram_clock_feed_exclude
   set feeds [list $feed]
@@ -124,7 +125,8 @@ proc macro_feeds {inst feed} {
     foreach iterm [$net getITerms] {
       set child [$iterm getInst]
       if {![$iterm isInputSignal] || [$child findITerm X] eq "NULL" || ![string match clkbuf_* [$child getName]]
-          || [string match clkbuf_sram* [$child getName]] || [string match clkbuf_leaf* [$child getName]]} {
+          || [string match clkbuf_sram* [$child getName]] || [string match clkbuf_leaf* [$child getName]]
+          || [string match clkbuf_feed* [$child getName]]} {
         continue
       }
       lassign [$child getLocation] x y
@@ -143,7 +145,20 @@ proc macro_feeds {inst feed} {
   if {$sram_clock_feed_exclude ne ""} {
     set feeds [lmap net $feeds {expr {[regexp $sram_clock_feed_exclude [$net getName]] ? [continue] : $net}}]
   }
+  # A feed chain's net serves its own driver only: hung on it, another
+  # driver would stretch it, and the driver's own chain would lose the
+  # repeaters past it
+  set feeds [lmap net $feeds {expr {$net ne $feed && [chain_net $net] ? [continue] : $net}}]
   return $feeds
+}
+
+proc chain_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match clkbuf_feed* [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc macro_clock_driver {inst} {
