@@ -64,6 +64,100 @@ if {$signal_tree_macro_reparent} {
   puts "CTS $reparented reset and scan enable tree buffers moved to a net on their own side of a macro"
 }
 
+# Second root buffer for a top net's far loads on the side of its feed,
+# in parallel with the first, so that no path gains a stage
+foreach root $signal_tree_split_roots {
+  source $flow_dir/macro_detour.tcl
+  set block [ord::get_db_block]
+  set prefix [string map {/ _ . _ [ _ ] _} $root]
+  set level_nets [dict create]
+  foreach net [$block getNets] {
+    if {![regexp "^${prefix}_tree(\[0-9\]+)_net" [$net getName] -> level]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp "^${prefix}_tree${level}\[0-9\]+\$" [[$iterm getInst] getName]]} {
+        dict lappend level_nets $level [list $net [$iterm getInst]]
+      }
+    }
+  }
+  set top_level [lindex [lsort -integer [dict keys $level_nets]] end]
+  if {$top_level eq "" || [llength [dict get $level_nets $top_level]] != 1} {
+    puts "CTS FAIL: no single top net in the $root tree"
+    exit 1
+  }
+  lassign [lindex [dict get $level_nets $top_level] 0] top_net root_buffer
+
+  set feed [[$root_buffer findITerm A] getNet]
+  set feed_driver ""
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set feed_driver [$iterm getInst]
+    }
+  }
+  if {$feed_driver eq ""} {
+    puts "CTS $root: root buffer [$root_buffer getName] is fed from a port, left whole"
+    continue
+  }
+
+  # Far loads lie beyond the distance from the root buffer, on the side
+  # of its feed. The second root buffer stands beside the far load that
+  # is nearest the feed's driver.
+  lassign [detour_center $root_buffer] root_x root_y
+  lassign [detour_center $feed_driver] feed_x feed_y
+  set far_loads {}
+  set load_count 0
+  set nearest ""
+  foreach iterm [$top_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    incr load_count
+    lassign [detour_center [$iterm getInst]] x y
+    set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
+    set toward_feed [expr {($x - $root_x) * ($feed_x - $root_x) + ($y - $root_y) * ($feed_y - $root_y)}]
+    if {$distance <= $signal_tree_split_distance || $toward_feed <= 0} {
+      continue
+    }
+    lappend far_loads $iterm
+    set feed_distance [expr {abs($x - $feed_x) + abs($y - $feed_y)}]
+    if {$nearest eq "" || $feed_distance < [lindex $nearest 0]} {
+      set nearest [list $feed_distance $iterm $x $y]
+    }
+  }
+  if {[llength $far_loads] == 0 || [llength $far_loads] == $load_count} {
+    puts "CTS $root: [llength $far_loads] of $load_count loads of [$top_net getName] far on the feed's side, left whole"
+    continue
+  }
+  lassign $nearest - nearest_load x y
+
+  # Held tree cells and nets are let go for the change only
+  set held [list $top_net $feed]
+  set load_pins {}
+  foreach iterm $far_loads {
+    lappend held [$iterm getInst]
+    lappend load_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+  set buffer [insert_buffer -buffer_cell [[$root_buffer getMaster] getName] -load_pins $load_pins \
+    -location [list $x $y] -buffer_name ${prefix}_tree$top_level -net_name ${prefix}_tree${top_level}_net]
+  if {[catch {$buffer getName} buffer_name]} {
+    set buffer_name [get_full_name $buffer]
+  }
+  set second [$block findInst $buffer_name]
+  set second_input [$second findITerm A]
+  $second_input disconnect
+  $second_input connect $feed
+  lappend held $second [[$second findITerm X] getNet]
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
+  puts [format "CTS %s: %s beside %s takes %d of the %d loads of %s, fed from %s" $root $buffer_name \
+    [[$nearest_load getInst] getName] [llength $far_loads] $load_count [$top_net getName] [$feed getName]]
+}
+
 # Port budgets count from the built tree, so the constraints are read again
 set ::clock_tree_built 1
 source $flow_dir/read_constraints.tcl

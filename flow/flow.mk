@@ -45,7 +45,7 @@ endef
 
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/scan_swap.tcl flow/libraries.tcl flow/settings.tcl $(BLOCK_SETTINGS_INPUTS) flow/read_constraints.tcl flow/check_constraints.tcl \
                    $(LAYOUT_SDC) $(LAYOUT_NETLIST)
-PLACE_INPUTS     = flow/place.tcl flow/scan_stitch.tcl flow/signal_trees.tcl flow/libraries.tcl flow/settings.tcl $(BLOCK_SETTINGS_INPUTS) flow/read_constraints.tcl flow/check_constraints.tcl \
+PLACE_INPUTS     = flow/place.tcl flow/port_segment.tcl flow/scan_stitch.tcl flow/signal_trees.tcl flow/libraries.tcl flow/settings.tcl $(BLOCK_SETTINGS_INPUTS) flow/read_constraints.tcl flow/check_constraints.tcl \
                    $(LAYOUT_SDC) $(LAYOUT_DIR)/floorplan.odb
 CTS_INPUTS       = flow/cts.tcl flow/macro_lead.tcl flow/macro_detour.tcl flow/libraries.tcl flow/settings.tcl $(BLOCK_SETTINGS_INPUTS) flow/read_constraints.tcl \
                    $(LAYOUT_SDC) $(LAYOUT_DIR)/placed.odb

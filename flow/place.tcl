@@ -196,13 +196,18 @@ improve_placement
 estimate_parasitics -placement
 
 # The cells placed beside their pins go back to their planned places,
-# locked, and legalization moves the cells that now overlap them.
+# locked, and legalization moves the cells that now overlap them. Those
+# under a region join its group, or the tree builder's legalization
+# moves them out again.
 if {[llength $pin_cells]} {
   foreach inst $pin_cells {
     lassign $pin_cell_place([$inst getName]) x y orient
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus LOCKED
+  }
+  if {$port_segment_region} {
+    source $flow_dir/port_segment.tcl
   }
   detailed_placement
   foreach inst $pin_cells {

@@ -139,6 +139,10 @@ set signal_tree_trunk_distance 0
 # Ports and the cells (an instance name prefix) placed beside their pins
 # ahead of global placement, such as a reset synchronizer ({} none)
 set port_segment_cells {}
+# Whether those cells, where a region covers them, join its group at the
+# end of placement and take the port's input buffer, the buffers that
+# they drive and their tie cells with them (0: they stay in no group)
+set port_segment_region 0
 # Longest wire from an upper net's driver to a pin, past which the net
 # gets repeaters, the lowest level whose output nets are so split (0: no
 # repeaters), and the trees that get them
@@ -225,6 +229,11 @@ set clock_net_pattern    {^(clk_core|clk_dl|clknet_[0-9]+_.*)$}
 # whether the reset and scan enable trees' loads do the same
 set clock_macro_reparent_level 0
 set signal_tree_macro_reparent 0
+# Trees whose top net's loads farther than the distance from the root
+# buffer, on the side of its feed, move to a second root buffer beside
+# them on the same feed ({} none)
+set signal_tree_split_roots    {}
+set signal_tree_split_distance 700.0
 
 # ----------------------------------------------------------------
 # Late change ECO

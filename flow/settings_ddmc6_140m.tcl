@@ -38,6 +38,15 @@ set signal_tree_repeat_roots    {u_core_reset}
 # pin, with their two stages 600 um apart and the port segments built by
 # repair (four cells on rst_core_n, eight on rst_dl_n).
 set port_segment_cells {rst_core_n u_core_reset rst_dl_n u_dl_reset}
+# rst_dl_n's pin lies under the east units region, and the legalizer
+# keeps every cell outside the region's group out of it. In run r22 the
+# first legalization of placement, and after the put-back the tree
+# builder, moved the downlink's synchronizer and bypass to the region's
+# west edge, 370 um from the pin, where the port's input buffer, the
+# synchronizer's output buffers and its tie cell had been placed. They
+# join the group at the end of placement, and those cells come back with
+# them.
+set port_segment_region 1
 
 # ----------------------------------------------------------------
 # Clock tree
@@ -85,6 +94,16 @@ set clock_macro_reparent_level 3
 # above the east macro stack and one below it, whose 1.9 mm of wire read
 # 0.308 of the supply, and 0.353 in a trial layout of run r28.
 set signal_tree_macro_reparent 1
+# The scan enable tree's top net runs from its root buffer, in the
+# column gap west of the east macros, to loads 1.1 mm west and 0.8 mm
+# east of it. Its two east loads lie on both sides of the east macro
+# stack, and the router took the wire to the farther one round the stack
+# through the east units region: 4.1 kohm, and 1.14 ns of transition at
+# the slow corner on the sign-off's extraction (run r30). Those loads get
+# a second root buffer beside them, in parallel with the first on its
+# trunk net, which adds no stage to a tree already at its 8 (0.30 ns in
+# trial C8 of run r28).
+set signal_tree_split_roots {scan_en}
 # The macro clock feed chains' nets are clock nets above the leaves too.
 set clock_net_pattern    {^(clk_core|clk_dl|clknet_[0-9]+_.*|clknet_feed[0-9]+)$}
 
@@ -104,6 +123,10 @@ set quiet_net_spacing    "*3"
 # times the width gave no less, since the couplings across layers grow
 # with the width as the resistance falls.
 set quiet_top_rule       {-width *2 -spacing *3}
+# The scan enable tree's trunk nets take that rule too. With the second
+# root buffer its last trunk net runs 1.05 mm, and at the least spacing
+# it read 0.343 of the supply at the noise check (a trial of run r28).
+set quiet_top_pattern    {^((u_core_reset|u_dl_reset|scan_en)_tree([4-9]|[1-9][0-9])|scan_en_trunk)_.*$}
 # A leaf that repair has stretched past its planned span (a reset leaf
 # reached 460 um) takes the spacing too.
 set quiet_leaf_span      250.0
