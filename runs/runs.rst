@@ -48,8 +48,8 @@ r29    140 MHz grade, clean run (stopped)  sign-off   n/a       n/a       n/a   
 r30    140 MHz grade, clean run (stopped)  sign-off   +0.218    0         +0.096    n/a       n/a  n/a
 r31    140 MHz grade, third clean run      sign-off   +0.245    0         +0.087    405 adj.  0    1,094,459
 r32    140 MHz grade, release run          release    +0.245    0         +0.087    405 adj.  0    1,094,459
-r28    grade feed chain, port trials       trials     +0.218    0         +0.096    n/a       n/a  n/a
-r29    140 MHz grade, clean run (stopped)  sign-off   n/a       n/a       n/a       n/a       n/a  n/a
+r33    ddmc6 noise cure (stopped)          sign-off   n/a       n/a       n/a       n/a       n/a  n/a
+r34    140 MHz grade, fourth clean run     sign-off   +0.285    0         +0.101    399 adj.  0    1,100,038
 =====  ==================================  =========  ========  ========  ========  ========  ===  ==============
 
 The synthesis slack of r01 is the synthesis tool's own layout estimate for
@@ -157,4 +157,11 @@ r30, the same on commit de230bb, failed the electrical group on the
 record-140m`` from an empty ``build/`` on commit 7f6b9f4, SIGNOFF PASS (30
 checks), recorded in ``signoff.csv`` in place of r22's row, with every own
 check passing (``r31-grade-third-clean.rst``). Run r32 is the ``--release``
-run on r31's layout.
+run on r31's layout. Run r33 was ``make signoff-si`` from an empty
+``build/`` on commit 0983bf7, for review item H5 on release 1.2.1's commits;
+it rebuilt release 1.1's layouts byte-equal to r13's and was stopped by hand
+in its first whole sign-off when run r34 reached its own, so that one whole
+sign-off ran at a time. Run r34 is the clean run of release 1.2.2, ``make
+record-140m`` from an empty ``build/`` on commit 226277f, SIGNOFF PASS (30
+checks), recorded in ``signoff.csv`` in place of r31's row, with every own
+check passing (``r34-grade-port-segment-clean.rst``).

@@ -37,19 +37,19 @@ ddmc6_140m,bench_bins_lost,0
 ddmc6_140m,bench_bins_per_cycle,1
 ddmc6_140m,bench_cycles,62333
 ddmc6_140m,bench_window_latency_cycles,10
-ddmc6_140m,cell_area_um2,1.09446e+06
+ddmc6_140m,cell_area_um2,1.10004e+06
 ddmc6_140m,core_area_um2,5.30904e+06
 ddmc6_140m,die_area_um2,5.40883e+06
 ddmc6_140m,excepted_endpoints,168
 ddmc6_140m,exceptions,10
-ddmc6_140m,hold_slack_ns,0.087235
+ddmc6_140m,hold_slack_ns,0.100602
 ddmc6_140m,max_delays_ns,7.142
 ddmc6_140m,period_ns,7.142
-ddmc6_140m,power_mw,109.273
-ddmc6_140m,setup_slack_ns,0.245278
+ddmc6_140m,power_mw,109.329
+ddmc6_140m,setup_slack_ns,0.284868
 ddmc6_140m,synth_cells,43519
 ddmc6_140m,timed_endpoints,59246
-ddmc6_140m,wire_length_um,4.57386e+06
+ddmc6_140m,wire_length_um,4.57675e+06
 ddmc6_eco,bench_bins_lost,0
 ddmc6_eco,bench_bins_per_cycle,1
 ddmc6_eco,bench_cycles,62332
