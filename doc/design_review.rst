@@ -502,9 +502,10 @@ A review of release 1.1.1 found H1 to H5, and a review of the plan for the
        the clock report reads all twelve leads at 0.791 to 0.892 ns, with
        at least 0.255 ns of read slack. In run r31, with far drivers fed
        through chains of repeaters, they read 0.788 to 0.878 ns, with at
-       least 0.248 ns of read slack.
-     - clock report at every corner and the worst paths of runs r19, r22
-       and r31
+       least 0.248 ns of read slack, and in run r34 0.778 to 0.886 ns, with
+       at least 0.263 ns.
+     - clock report at every corner and the worst paths of runs r19, r22,
+       r31 and r34
    * - S2
      - The routing rule protected the clock nets and left out the
        ``scan_en`` tree, which went over the limit on every fresh layout.
@@ -518,8 +519,10 @@ A review of release 1.1.1 found H1 to H5, and a review of the plan for the
        rules. That net is now split by a repeater on each branch longer
        than 700 um: in run r22 the core reset tree's worst net reads 0.271
        and the ``scan_en`` tree's 0.308, and in run r31, with tree buffers
-       kept to their side of the macro rows, 0.269 and 0.252.
-     - noise check of runs r19, r22 and r31
+       kept to their side of the macro rows, 0.269 and 0.252. In run r34
+       the ``scan_en`` tree's trunk nets take the rule of the nets near the
+       roots too, and the two trees read 0.271 and 0.236.
+     - noise check of runs r19, r22, r31 and r34
    * - S3
      - A locked die area admits an outline that does not fit the chip's
        slot (3,300.00 x 1,639.00 um has the same area).

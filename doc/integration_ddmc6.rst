@@ -143,8 +143,8 @@ chip that has integrated release 1.1 takes the new GDS, SPEF, timing models
 and constraint files, and keeps its netlist, pin plan and floorplan. The two
 releases share the top cell name ``ddmc``, so a chip uses one or the other.
 
-7 Speed grade at 140 MHz (releases 1.2 and 1.2.1)
-=================================================
+7 Speed grade at 140 MHz (releases 1.2, 1.2.1 and 1.2.2)
+=========================================================
 
 ``ddmc6_140m`` is the six-channel derivative with its core clock at 140 MHz,
 laid out afresh from its own synthesis to the flight targets (hold
@@ -190,3 +190,17 @@ same synthesis, but its clock tree carries 20 repeaters on the macro clock
 feeds, eight clock and four reset and scan_en tree buffers have moved, and its repair buffers differ, so the
 netlist, GDS, SPEF and timing models are new. The constraints and clocks
 are those of release 1.2, and power on the workload is 109.3 mW (run r31).
+
+Release 1.2.2 is a new layout of the grade, and replaces release 1.2.1
+whole. Its die, outline, pins, pin order, LEF pin geometry and power pins
+are those of releases 1.1, 1.2 and 1.2.1: ``runs/lef_pins.py`` finds the
+size and all 584 pins equal against release 1.1.1's base views (run r26) and
+against release 1.2.1's (run r31), with only the antenna figures changed
+(582 and 485 pins). The netlist is the same synthesis; ``rst_dl_n``'s input
+buffer and reset synchronizer now stand at its pin, the ``scan_en`` tree has
+a second root buffer, its clock tree carries 22 repeaters on the macro clock
+feeds, and its repair buffers differ, so the netlist, GDS, SPEF and timing
+models are new. The constraints and clocks are those of release 1.2, and
+power on the workload is 109.3 mW (run r34). The asynchronous path from
+``rst_dl_n`` to the downlink's reset synchronizer is the port's input buffer
+and the bypass multiplexer.

@@ -781,7 +781,7 @@ feeds and their chains included
 upper nets of the ``scan_en`` and both     3 x least spacing                 routing step
 reset trees, and their port nets
 tree nets four levels or more above the    2 x width, 3 x least spacing      routing step
-leaves
+leaves, and the ``scan_en`` trunk nets
 leaf nets of those trees spread over       3 x least spacing                 routing step
 more than 250 um (width plus height)
 =========================================  ================================  ==============
@@ -833,6 +833,11 @@ behind an ``sg13g2_buf_4`` repeater). ``clknet_2_0_0_clk_core`` reads 0.261
 and ``clknet_7_29_0_clk_core`` 0.037. Splitting the tree groups at the macro
 rows in the placement step, tried first (run r28), changed the placement and
 with it the whole clock tree, and five leads fell 0.06 to 0.28 ns short.
+In run r34, with ``rst_dl_n``'s port segment at its pin and the second
+``scan_en`` root buffer (section 10.6), the worst quiet net is a core reset
+tree net at 0.271 and the worst chain net reads 0.253. The routing step's
+refeed no longer hangs a macro clock driver on another driver's chain net,
+which a trial of run r28 had stretched to 1.45 mm and 0.337 of the supply.
 
 10.5 Floorplan and utilization
 ------------------------------
@@ -867,24 +872,32 @@ tree's figures from its root and from its port.
 legalizer keeps every cell outside a region's group out of that region. In
 run r22 the placement step's first legalization, and after the put-back the
 tree builder's, moved its synchronizer and bypass to the region's west edge,
-about 380 um from the pin, and repair hung five buffers on its port segment.
-Marking the cells do-not-touch did not hold them there. With the planned
-cells in the region's group at the end of placement, and the port's input
-buffer, the synchronizer's output buffers and its tie cell following them,
-they stood 13 to 30 um from the pin through every stage of run r30, and the
-port segment was the input buffer and the bypass (runs r28 and r30). In
-that layout the router took the ``scan_en`` tree's top net, 3.8 mm long, to
-its far east load through 4.1 kohm, against 2.1 kohm before, so that load's
-input read 1.137 ns against the limit of 0.9 ns and the sign-off failed. A
-trial on run r22's placement had failed the same way (1.103 ns, run r28).
-The net already reads 0.73 ns at placement with the largest buffer, and the
-tree has no stage to spare, so it has no margin against the router's
-choices. A second root buffer beside the two east loads, fed from the same
-trunk net, brought that load to 0.299 ns in a trial with the change (run
-r28), but that pair has had no clean run. The change is therefore not in
-the flow, and the port segment of ``rst_dl_n`` stays open. In run r31 the
-synchronizer stands about 400 um from its pin, as in run r22.
-``rst_core_n``'s port segment is its input buffer and one hold delay cell.
+about 380 um from the pin, and repair hung five buffers on its port segment;
+marking the cells do-not-touch did not hold them there. The cells planned
+beside a pin that a region covers therefore join the region's group at the
+end of placement, and the port's input buffer, the synchronizer's output
+buffers and its tie cell follow them; a repair buffer left between the
+input buffer and them goes. In run r34 the synchronizer, bypass and input
+buffer stand within 20 um of the pin, and the port segment is the input
+buffer and the bypass: 8 stages and 1.372 ns from the port to the farthest
+reset pin, against 1.945 ns through five repair buffers in run r31.
+
+With the cells at the pin, the router took the ``scan_en`` tree's top net,
+3.8 mm long from its root buffer in the column gap west of the east macros,
+to its far east load round the east macro stack through 4.1 kohm, and that
+load's input read 1.137 ns against the limit of 0.9 ns (run r30; 1.103 ns in
+a trial on run r22's placement, run r28). The net read 0.73 ns at placement
+with the largest buffer, and the tree has no stage to spare. The clock tree
+step therefore moves the top net's loads that lie more than 700 um from the
+root buffer, on the side of its feed, to a second root buffer of the same
+cell beside them, fed from the same trunk net, so no path gains a stage, and
+the trunk nets take the rule of the nets near the roots (section 10.4): a
+trial without it left the last trunk net, 1.05 mm, at 0.343 of the supply
+(run r28). In run r34 the two east loads hang on the second buffer, the far
+load's transition reads 0.320 ns at the slow corner, the ``scan_en`` tree
+stays at 8 stages (2.048 ns from its port), and the sign-off's worst
+transition is 0.762 ns on an ordinary net. ``rst_core_n``'s port segment is
+its input buffer and one hold delay cell.
 
 10.7 Power
 ----------

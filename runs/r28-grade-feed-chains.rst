@@ -191,4 +191,6 @@ had: the ``scan_en`` tree's top net reached its far east load through
 4.1 kohm (2.1 kohm in r29), and that load's input read 1.137 ns at the slow
 corner against the limit of 0.9 ns. The other 27 groups that had run passed, and r30 was stopped in DRC.
 Commit 7f6b9f4 takes the port segment change out, which gives the flow of
-commit 3fdfb61 again, and run r31 is its clean run.
+commit 3fdfb61 again, and run r31 is its clean run. Commit 226277f takes C8 into
+the flow, with the routing step's refeed kept off other drivers' chain nets
+(commit c2b2f6c), and run r34 is its clean run.
