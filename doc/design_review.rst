@@ -482,10 +482,15 @@ A review of release 1.1.1 found H1 to H5, and a review of the plan for the
        r15's, SIGNOFF PASS for both revisions and every own check passing.
        Two later fixes touch files that release 1.1.1's build reads, so run
        r26 did the same on commit 792cbcb, again with exit 0 and the same
-       layouts and figures. Release 1.2.1's commits change such files again
-       (new settings, off for release 1.1.1, and the noise check's router
-       table), and ``make signoff-si`` has not yet run on them: open.
-     - runs r23 and r26 and the release notes of release 1.1.1
+       layouts and figures. The commits of releases 1.2.1 and 1.2.2 change
+       such files again (new settings, off for release 1.1.1, and the noise
+       check's router table), so run r35 did the same on commit 226277f,
+       the last commit that changes such a file: exit 0, release 1.1's
+       layouts byte-equal to r13's, release 1.1.1's to r15's, SIGNOFF PASS
+       for both revisions (31 checks each) and every own check passing.
+       Run r33, on release 1.2.1's last commit, was stopped in its first
+       whole sign-off and answers nothing.
+     - runs r23, r26 and r35 and the release notes of release 1.1.1
    * - S1
      - At 7.142 ns the read path is -0.16 ns before any lead, and wire and
        setup take about 0.32 ns more. Release 1.1's nominal leads of 0.34 to

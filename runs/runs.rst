@@ -50,6 +50,9 @@ r31    140 MHz grade, third clean run      sign-off   +0.245    0         +0.087
 r32    140 MHz grade, release run          release    +0.245    0         +0.087    405 adj.  0    1,094,459
 r33    ddmc6 noise cure (stopped)          sign-off   n/a       n/a       n/a       n/a       n/a  n/a
 r34    140 MHz grade, fourth clean run     sign-off   +0.285    0         +0.101    399 adj.  0    1,100,038
+r35    ddmc6 noise cure, base              sign-off   +1.019    0         +0.022    0         0    1,039,194
+r35    ddmc6 noise cure, flight            sign-off   +1.054    0         +0.073    0         0    1,043,206
+r36    140 MHz grade, release run          release    +0.285    0         +0.101    399 adj.  0    1,100,038
 =====  ==================================  =========  ========  ========  ========  ========  ===  ==============
 
 The synthesis slack of r01 is the synthesis tool's own layout estimate for
@@ -164,4 +167,9 @@ in its first whole sign-off when run r34 reached its own, so that one whole
 sign-off ran at a time. Run r34 is the clean run of release 1.2.2, ``make
 record-140m`` from an empty ``build/`` on commit 226277f, SIGNOFF PASS (30
 checks), recorded in ``signoff.csv`` in place of r31's row, with every own
-check passing (``r34-grade-port-segment-clean.rst``).
+check passing (``r34-grade-port-segment-clean.rst``). Run r35 was ``make
+signoff-si`` from an empty ``build/`` on commit 226277f for review item H5:
+exit 0, release 1.1's layouts byte-equal to r13's, release 1.1.1's to
+r15's, both noise revisions SIGNOFF PASS (31 checks each) with every own
+check passing (``r35-si-final-commit.rst``). Run r36 is the ``--release``
+run on r34's layout.
