@@ -494,3 +494,88 @@ Known weaknesses, measured and within the limits:
   one nominal extraction for both SPEF files of the views, IR drop with the
   TopMetal1 stripes held at the supply, equivalence proofs from any power-up
   state with ``scan_en`` at 0, and two surviving mutants.
+
+Release 1.2.2
+=============
+
+Release 1.2.2 is a new layout of the 140 MHz speed grade ``ddmc6_140m`` that
+closes the last open item of release 1.2.1: ``rst_dl_n``'s reset
+synchronizer now stands at its pin, and its port segment is the port's input
+buffer and the synchronizer's bypass. The RTL and its synthesis are those of
+release 1.2. The placement step holds the cells planned beside a pin in the
+group of the region that covers the pin, the clock tree step gives the
+``scan_en`` tree's far east loads a second root buffer in parallel with the
+first, and the routing step no longer hangs a macro clock driver on another
+driver's feed chain (specification, sections 10.4 and 10.6). Releases 1.0,
+1.1 and 1.1.1 stay as they are.
+
+1 Contents
+----------
+
+The release is made from the files of commit 226277f, on which run r34 built
+the grade from an empty ``build/``, and the records and notes that follow it.
+``make views-grade BLOCK=ddmc6_140m`` builds the hand-off folder as for
+release 1.2. The integration notes of the derivative give what the chip sees
+as changed and unchanged (section 7).
+
+2 Sign-off
+----------
+
+==========================  ==================================
+Run                         ``ddmc6_140m``
+==========================  ==================================
+whole sign-off, recorded    SIGNOFF PASS, 30 checks, run r34
+release run (--release)     SIGNOFF PASS, 31 checks, run r36
+own checks                  all pass, run r34
+proof of the final netlist  4,159 of 4,159 points, run r34
+==========================  ==================================
+
+Setup slack is +0.285 ns at the slow corner and hold slack +0.101 ns at the
+fast corner, the worst transition 0.762 ns against 0.9 ns, and power on the
+workload 109.3 mW. The frozen check held the pins, pin order and outline of
+release 1.1's final base layout, rebuilt byte-equal to run r13's in the same
+run.
+
+3 Review items
+--------------
+
+- S1: every macro clock leads its capture registers by 0.778 to 0.886 ns at
+  the slow corner as the read path's setup sees it, with at least 0.263 ns
+  of setup slack on the read paths; at the typical and fast corners the
+  leads are 0.516 to 0.647 ns and 0.352 to 0.510 ns.
+- H1, H2, H3 and S2: the noise check finds none of 3,491 quiet nets over
+  0.33 of the supply. The worst is a core reset tree net at 0.271; the worst
+  chain net reads 0.253. The routing rule check passed on 1,013 nets (H4).
+- S3 and S4: die goals and frozen pins passed, utilization 54.8%.
+- S5: the window latency is 10 cycles, with 1.0 bins per channel per cycle
+  and none lost, on the locked testbench at 7.142 ns.
+- H5: run r35, ``make signoff-si`` from an empty ``build/`` on commit
+  226277f, ended with exit 0: release 1.1's layouts byte-equal to r13's,
+  release 1.1.1's to r15's, SIGNOFF PASS for both of its revisions (31
+  checks each) and every own check passing. The commits of release 1.2.1
+  had no such run (run r33 was stopped in its first whole sign-off).
+- The tree report gives ``rst_dl_n``'s port segment as its input buffer and
+  the bypass, 8 stages and 1.372 ns from the port to the farthest reset pin
+  (1.945 ns through five repair buffers in release 1.2.1), ``rst_core_n``'s
+  as its input buffer and one hold delay cell (2.872 ns), and ``scan_en``
+  driving its trunk from its pin (2.048 ns).
+
+4 Open items
+------------
+
+``signoff/pending`` is empty. Known weaknesses, measured and within the
+limits:
+
+- The ``scan_en`` tree's top net is split between two root buffers. The
+  second one's far load reads 0.320 ns at the slow corner, read with the
+  layout tool's timer on the sign-off's extraction, against 1.137 ns in run
+  r30 without it. The split is chosen by distance and side from the first
+  root buffer, and a new placement may give the router other detours.
+- The routing step's lead passes re-chose the same driver in each of its
+  later passes, without a better feed (lane 1's first half, 0.926 ns at
+  global route); the closing ECO set its lead inside the window.
+- The hold-buffer share rose from 0.21% to 0.48% of the cell area (cap 8%).
+- The limits of release 1.2 stand: no supply shields, no DRC density rules,
+  one nominal extraction for both SPEF files of the views, IR drop with the
+  TopMetal1 stripes held at the supply, equivalence proofs from any power-up
+  state with ``scan_en`` at 0, and two surviving mutants.
