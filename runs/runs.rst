@@ -53,6 +53,7 @@ r34    140 MHz grade, fourth clean run     sign-off   +0.285    0         +0.101
 r35    ddmc6 noise cure, base              sign-off   +1.019    0         +0.022    0         0    1,039,194
 r35    ddmc6 noise cure, flight            sign-off   +1.054    0         +0.073    0         0    1,043,206
 r36    140 MHz grade, release run          release    +0.285    0         +0.101    399 adj.  0    1,100,038
+r37    release 1.0 layouts rebuilt         layout     n/a       n/a       n/a       n/a       n/a  n/a
 =====  ==================================  =========  ========  ========  ========  ========  ===  ==============
 
 The synthesis slack of r01 is the synthesis tool's own layout estimate for
@@ -172,4 +173,9 @@ signoff-si`` from an empty ``build/`` on commit 226277f for review item H5:
 exit 0, release 1.1's layouts byte-equal to r13's, release 1.1.1's to
 r15's, both noise revisions SIGNOFF PASS (31 checks each) with every own
 check passing (``r35-si-final-commit.rst``). Run r36 is the ``--release``
-run on r34's layout.
+run on r34's layout. Run r37 was ``make gds eco-gds BLOCK=ddmc`` from an
+empty ``build/`` on commit f2b5efc (release 1.2.2's notes), 78 seconds:
+``sha256sum --check runs/release-1.0-layouts.sha256`` passed on release
+1.0's final DEF and netlist of both revisions, so release 1.0 still
+rebuilds byte-equal to run r07 after the grade's flow changes. No sign-off
+was run on it.
