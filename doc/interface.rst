@@ -91,12 +91,12 @@ Bins of a coherent period are expected in ascending index order, one apart. A
 bin whose index is not one more than that of the bin before it in the same
 period (or not 0 at the start of a period) is out of order. It is accumulated
 like any other bin and counted (section 6.3). An index may repeat within a
-period, and each copy adds to the sum. In the first period a copy that
-arrives while the sum of an earlier copy is still in flight (within three bins
-of it) adds to that sum, and a later copy writes its own power in place of the
-sum, as every bin of the first period does. A copy adds only to a sum of its
-own integration, so the first period of an integration never adds to a sum of
-the integration before it.
+period, and each copy adds to the sum. In the first period a copy that arrives
+while the sum of an earlier copy is still in flight (taken within three
+``clk_core`` cycles of it) adds to that sum, and a later copy writes its own
+power in place of the sum, as every bin of the first period does. A copy adds
+only to a sum of its own integration, so the first period of an integration
+never adds to a sum of the integration before it.
 
 3.3 Peak and noise floor
 ------------------------

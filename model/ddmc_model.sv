@@ -185,8 +185,7 @@ package ddmc_model_pkg;
     longint unsigned sum     [NUM_BINS];
     bit              known   [NUM_BINS];
     bit              written [NUM_BINS];
-    longint          written_position [NUM_BINS];
-    longint          position;
+    longint          written_cycle [NUM_BINS];
 
     // integration and period
     bit              started;
@@ -243,7 +242,6 @@ package ddmc_model_pkg;
         written[k] = 1'b0;
       end
       started          = 1'b0;
-      position         = 0;
       number           = 0;
       periods_done     = 0;
       discarded        = 0;
@@ -381,12 +379,11 @@ package ddmc_model_pkg;
         out_of_order++;
       previous_index = index;
 
-      // The first period overwrites, except for a copy that arrives within
-      // three bins of an earlier copy, whose sum is still in flight. The
-      // distance is counted in bins taken, not in cycles, as the text of
-      // the specification reads; stimulus keeps such repeats free of gaps.
-      position++;
-      if (periods_done == 0 && !(written[index] && position - written_position[index] <= 3)) begin
+      // The first period overwrites, except for a copy taken within three
+      // clk_core cycles of an earlier copy, whose sum is still in flight.
+      // The distance is counted in cycles, so idle cycles and configuration
+      // words between the copies count too.
+      if (periods_done == 0 && !(written[index] && cycle - written_cycle[index] <= 3)) begin
         value       = power;
         value_known = 1'b1;
       end else begin
@@ -396,7 +393,7 @@ package ddmc_model_pkg;
       sum[index]              = value;
       known[index]            = value_known;
       written[index]          = 1'b1;
-      written_position[index] = position;
+      written_cycle[index]    = cycle;
 
       if (!period_peak_valid || value > period_peak_sum) begin
         period_peak_sum = value;
@@ -510,7 +507,6 @@ package ddmc_model_pkg;
       number     = number + 1;
       int_length = int'(active.int_length);
       periods_done = 0;
-      position     = 0;
       for (int k = 0; k < NUM_BINS; k++)
         written[k] = 1'b0;
       start_period();
