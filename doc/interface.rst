@@ -106,8 +106,8 @@ of its integration. Where several sums are equal, the first written is the
 peak. The peak bin is the index of that sum, and the peak row and peak column
 are its delay row and Doppler column.
 
-The noise sum is the total of the sums written for the first 448 bins of that
-period whose index is below 32 (delay rows 0 to 3). It is 37 bits wide and
+The noise sum is the total of the sums written by those of the period's first
+448 bins whose index is below 32 (delay rows 0 to 3). It is 37 bits wide and
 saturates at 2^37 - 1, and where an index repeats each written sum counts. In a period in ascending order
 these are exactly the 32 bins of rows 0 to 3. The threshold product is formed
 while the rest of the period arrives, so a period of fewer than 480 bins has
@@ -349,15 +349,16 @@ record.
 6.4 Packet order
 ----------------
 
-The packer takes packets whole and in round-robin order of channels. At the
-end of each packet it grants the next packet to the first channel after the
-last granted one, in ascending order with wrap, that has a packet waiting. A
-granted channel sends its status packet if one is waiting, else its map
-packet. A map packet can wait while its status packet is sent, so a channel's
-status packet of integration ``k`` precedes its map packet of ``k``. The one
-exception is a status packet cut by a flush. Its record was taken at the grant
-and is not sent again, so the map packet of ``k`` then follows with no status
-packet of ``k`` before it.
+The packer takes packets whole and in round-robin order of channels. In the
+cycle after the last word of a packet is written into the FIFO, it grants the
+next packet to the first channel after the last granted one, in ascending
+order with wrap, that has a packet waiting. After a core reset the search
+starts at channel 0. A granted channel sends its status packet if one is
+waiting, else its map packet. A map packet can wait while its status packet is
+sent, so a channel's status packet of integration ``k`` precedes its map
+packet of ``k``. The one exception is a status packet cut by a flush. Its
+record was taken at the grant and is not sent again, so the map packet of
+``k`` then follows with no status packet of ``k`` before it.
 
 7 Resets
 ========
@@ -395,23 +396,29 @@ The minimum length of ``rst_dl_n`` low is two ``clk_dl`` periods.
 
 A reset of either port flushes the stream FIFO by a handshake between the two
 clocks, so that neither side clears a register that the other side is
-sampling. The side that was not reset first stops on its own clock. The read
-side drives ``dl_valid`` low at a ``clk_dl`` edge, and a word that was offered
-and not yet taken is withdrawn and not sent. The write side stops writing. Both FIFO pointers are then cleared, and both sides start again
-from an empty FIFO. The handshake completes whatever the length of the reset
-pulse, and after both resets end it takes at most 16 ``clk_dl`` cycles.
+sampling. The side that was not reset first stops on its own clock, within
+four of its edges. The read side drives ``dl_valid`` low at a ``clk_dl`` edge,
+and a word that was offered and not yet taken is withdrawn and not sent. The
+write side stops writing. Both FIFO pointers are then cleared, and both sides
+start again from an empty FIFO. The handshake completes whatever the length of
+the reset pulse, and after both resets end it takes at most 16 ``clk_dl``
+cycles.
 
-While the stream is flushed the packer writes nothing and grants no packet,
-so records wait in their lanes. The rest of a packet cut by the flush is read
-from its lane and discarded, and is never completed. A packet counts as cut
-(status bit 25) when it was granted and its last word was not yet written into
-the FIFO when the flush began. Words lost inside the FIFO or the output
-register are reported by bit 26 alone. A core reset resets the packer too, so
-after it no record of a packet in progress remains, and bit 26 alone reports
-the flush. The receiver then treats any packet that it holds open as cut.
-The next packet starts with ``dl_first``. The first status packet after the
-flush reports it (section 6.3). Words taken by the receiver before the flush
-stay valid, and no word is sent twice or out of order.
+While the stream is flushed the packer writes nothing and grants no packet, so
+records wait in their lanes. The rest of a packet cut by the flush is read
+from its lane and discarded, and is never completed. A cut map's rest is
+discarded at one mantissa per ``clk_core`` cycle, and no packet is granted
+before that is done. After both resets end, the first word of a waiting packet
+is offered within 24 ``clk_dl`` cycles, or, where the flush cut a map, within
+160 ``clk_core`` cycles of the reset's assertion, whichever is later. A packet
+counts as cut (status bit 25) when it was granted and its last word was not
+yet written into the FIFO when the flush began. Words lost inside the FIFO or
+the output register are reported by bit 26 alone. A core reset resets the
+packer too, so after it no record of a packet in progress remains, and bit 26
+alone reports the flush. The receiver then treats any packet that it holds
+open as cut. The next packet starts with ``dl_first``. The first status packet
+after the flush reports it (section 6.3). Words taken by the receiver before
+the flush stay valid, and no word is sent twice or out of order.
 
 7.4 Test mode
 -------------

@@ -118,8 +118,9 @@ The detection compares ``peak_sum * 512`` with ``THRESHOLD * noise_sum``, a
 12-bit by 37-bit product. A full multiplier in every lane would cost more than
 the rest of the tracker, so the product is formed by a sequential shift-add of
 at most 16 cycles after bin 448 of the last period, while the remaining bins
-arrive. Each written sum that becomes the peak is compared with the product in
-the same cycle, so the detection result is ready with the last peak compare.
+arrive. The held peak is compared with the product once the product is
+complete, so the result does not depend on where in the period the peak was
+written.
 
 4 Memories
 ==========
