@@ -54,6 +54,7 @@ r35    ddmc6 noise cure, base              sign-off   +1.019    0         +0.022
 r35    ddmc6 noise cure, flight            sign-off   +1.054    0         +0.073    0         0    1,043,206
 r36    140 MHz grade, release run          release    +0.285    0         +0.101    399 adj.  0    1,100,038
 r37    release 1.0 layouts rebuilt         layout     n/a       n/a       n/a       n/a       n/a  n/a
+r38    model rule, function checks         bench      n/a       n/a       n/a       n/a       n/a  n/a
 =====  ==================================  =========  ========  ========  ========  ========  ===  ==============
 
 The synthesis slack of r01 is the synthesis tool's own layout estimate for
@@ -179,3 +180,18 @@ empty ``build/`` on commit f2b5efc (release 1.2.2's notes), 78 seconds:
 1.0's final DEF and netlist of both revisions, so release 1.0 still
 rebuilds byte-equal to run r07 after the grade's flow changes. No sign-off
 was run on it.
+
+Run r38 was ``make ci`` on the files of commit 2509dc1, where the reference
+model counts the in-flight distance of a first-period repeat in ``clk_core``
+cycles in place of bins taken, with the function checks (``--only
+lock,design,bench,coverage,mutants``) of ``signoff/ddmc6.toml`` beside it. It
+ended with exit 0: bench 16 of 16 on all three configurations, mutants 28 of
+30 with 19 of 20 (ddmc) and 20 of 20 (ddmc6, ddmc6_140m) in control logic as
+before, then placement, its proof and the early sign-off. Since no bench run
+puts a gap between repeated copies, two scratch copies of the order run got
+two idle cycles before the copy two bins after the earlier one: with the
+model's rule in cycles the bench passed, and with the rule in bins it failed
+(``channel 1: map 0 word 18 is 0144cf7c01530105, model 0144cf7c016d0105``).
+The design therefore writes the copy's own power there, as the corrected
+interface specification says. The scratch stimulus was not committed, and the
+gap case stays listed as untested in the testbench notes.
