@@ -86,6 +86,20 @@ sim-gates: $(SYNTH_DIR)/ddmc.v
 	$(POPPY) sim -nospecify $(SIM_MODELS) $(SYNTH_DIR)/ddmc.v $(BENCH_FILES) --top $(BENCH_TOP) \
 	    --seed $(SIM_SEED) $(SIM_PLUSARGS) +period_ns=$(CORE_PERIOD) > $(SIM_DIR)/gates.log 2>&1; status=$$?; tail -20 $(SIM_DIR)/gates.log; exit $$status
 
+# Status merge bench on the first and the last lane. The simulator ends
+# with status 0 after BENCH FAIL, so each run's last line decides.
+MERGE_LANES ?= 0 $(shell echo $$(( $(or $(patsubst DDMC_NUM_CHANNELS=%,%,$(filter DDMC_NUM_CHANNELS=%,$(RTL_DEFINES))),5) - 1 )))
+
+.PHONY: sim-merge
+sim-merge:
+	mkdir -p $(SIM_DIR)
+	for lane in $(MERGE_LANES); do \
+	    $(POPPY) sim $(SIM_MODELS) $(RTL_FILES) tb/ddmc_merge_tb.sv --top ddmc_merge_tb --seed $(SIM_SEED) \
+	        +channel=$$lane +period_ns=$(CORE_PERIOD) > $(SIM_DIR)/merge_$$lane.log 2>&1; status=$$?; \
+	    grep -E '^(ERROR|BENCH)' $(SIM_DIR)/merge_$$lane.log | head -5; \
+	    [ $$status -eq 0 ] && tail -1 $(SIM_DIR)/merge_$$lane.log | grep -qx 'BENCH PASS' || exit 1; \
+	done
+
 # Four-state check: no control output is unknown once reset has acted,
 # on the RTL and on the final netlist, which starts from unknown values
 XCHECK_NETLIST ?= $(LAYOUT_DIR)/final.v
