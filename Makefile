@@ -50,8 +50,8 @@ early-synth: synth
 # stops, the proof of the placed netlist and the early sign-off of the
 # placed design.
 ci:
-	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
-	signoff run signoff/ddmc6_140m.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci-140m
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants,faults --out $(BUILD)/signoff-ci
+	signoff run signoff/ddmc6_140m.toml -j $(JOBS) --only lock,design,bench,coverage,mutants,faults --out $(BUILD)/signoff-ci-140m
 	$(MAKE) place floorplan_check floorplan_check_bad floorplan_fit_bad
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/placed.v EQUIV_DIR=$(LAYOUT_DIR)/equiv-placed
 	signoff run $(CONFIG) -j $(JOBS) --early $(LAYOUT_DIR)/placed.def --out $(BUILD)/signoff-early

@@ -58,3 +58,26 @@ reason = "scan flops and chains are put in by the layout flow after synthesis; t
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latch where scan chain 7 passes from clk_core to clk_dl, with its reset tied high"
+
+# ----------------------------------------------------------------
+# Extra bench
+# ----------------------------------------------------------------
+# Merged status records with bit 29 set in only one of the two, in both
+# orders, on the first and the last lane
+[[extra_bench]]
+top       = "ddmc_merge_tb"
+files     = ["tb/ddmc_merge_tb.sv"]
+plusargs  = ["+channel=0", "+channel=4"]
+timescale = "1ns/1ps"
+
+# ----------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------
+# The merge bench catches a status merge that ANDs bit 29. It runs in the
+# coverage and mutant checks, which report a failing bench as an error and
+# not as a failed item, so its own simulation target stands as the test.
+[[fault]]
+name    = "cancel_merge_and"
+patch   = "tests/faults/cancel_merge_and.patch"
+command = "make sim-merge"
+says    = "BENCH FAIL"
