@@ -55,6 +55,7 @@ r35    ddmc6 noise cure, flight            sign-off   +1.054    0         +0.073
 r36    140 MHz grade, release run          release    +0.285    0         +0.101    399 adj.  0    1,100,038
 r37    release 1.0 layouts rebuilt         layout     n/a       n/a       n/a       n/a       n/a  n/a
 r38    model rule, function checks         bench      n/a       n/a       n/a       n/a       n/a  n/a
+r39    merge bench, function checks        bench      n/a       n/a       n/a       n/a       n/a  n/a
 =====  ==================================  =========  ========  ========  ========  ========  ===  ==============
 
 The synthesis slack of r01 is the synthesis tool's own layout estimate for
@@ -195,3 +196,20 @@ model's rule in cycles the bench passed, and with the rule in bins it failed
 The design therefore writes the copy's own power there, as the corrected
 interface specification says. The scratch stimulus was not committed, and the
 gap case stays listed as untested in the testbench notes.
+
+Run r39 was ``make ci`` on commit 3c2cd3f, which adds the merge bench as an
+extra bench of every sign-off configuration and the planted fault
+``cancel_merge_and`` (bit 29 of a merged status record combined by AND),
+with the function checks and the faults check of ``signoff/ddmc6.toml``
+beside it. It ended with exit 0: bench 16 of 16, coverage 99.864% of lines
+and 98.246% of branches, and mutants 28 of 30 with 19 of 20 (ddmc) and 20 of
+20 (ddmc6, ddmc6_140m) in control logic, as in r38, since the drawn mutants
+do not include that fault. The faults check passed on all three: with the
+fault planted, ``make sim-merge`` ended ``BENCH FAIL`` on the merged words of
+integrations 2 and 5 on both lanes (integration 2: ``00000902c1000000``
+against the expected ``00000902e1000000``). Placement, its proof and the
+early sign-off followed. With the same fault in a scratch copy of the RTL,
+the overrun run of ``ddmc_tb`` (seed 7, simulator) passed. A faults check
+that named the mutant check in place of the simulator rule reported the
+merge bench as an error run and no item going from pass to fail, which is
+why the fault's test is the simulator rule.
