@@ -337,8 +337,9 @@ Bits   Status word
 =====  ======================================================
 
 Counts and bits 30 and 29 cover the words taken since the previous status
-record of the channel, up to and including the last bin of the integration. Bits 26 and 25 are set in the first status packet sent
-after a flush, whatever its channel.
+record of the channel, up to and including the last bin of the integration.
+A flush is reported in the first status packet sent after it, whatever its
+channel, by bit 26 and, where it cut a packet, by bit 25.
 
 If a status record is still waiting when the next one of the same channel is
 made, the new record replaces it and sets bit 24. The counts of the old record
